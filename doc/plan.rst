@@ -1,0 +1,577 @@
+======================
+Brayer-MSU design plan
+======================
+
+Brayer-MSU is the dependence-predicted memory steering unit of a clustered
+out-of-order core. We build it as one flat block, ``brayer_msu``, in the ASAP7
+kit with OpenROAD-flow-scripts. ``core_clk`` runs at 800 MHz, one eighth of
+the 6,400 MT/s memory data rate, and ``ring_clk`` at 100 MHz. Each cycle the
+unit takes a group of eight micro-ops from rename on the west edge, predicts
+for each load its producing store with a store-set predictor, chooses a
+cluster for every micro-op under a credit guard and sends the group out of
+the east edge five cycles later. Reports from the eight load-store slices
+arrive on the north edge and train the tables. The register ring enters and
+leaves on the south edge. What is seen at the ports and ring registers is
+specified in ``doc/interface.rst``, and this plan does not repeat it.
+
+The block holds about 48,000 standard cells and twelve macros, eight
+``fakeram7_256x32`` and four ``fakeregfile_32x46``. It is configured for
+sign-off as ``signoff/brayer_msu.toml``, which includes the locked limits in
+``signoff/brayer_msu.limits.toml``.
+
+Status
+======
+
+* RTL freeze: not declared.
+* Every figure below that rests on the abstract SRAM and register-file
+  models (their Liberty is typical only, and their LEF is an abstract) is an
+  estimate.
+
+Units
+=====
+
+Each unit is one or more modules in ``rtl/``, one module a file, with the
+prefix ``msu_``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - unit
+     - files
+     - contents
+   * - package and top
+     - ``msu_pkg.sv``, ``brayer_msu.sv``
+     - parameters, field positions, hash functions, ports, shared input
+       registers
+   * - dispatch stage
+     - ``msu_dispatch.sv``, ``msu_delay_line.sv``
+     - dispatch register, memory slot select, hashes, table addresses,
+       ``disp_ready`` register, payload delay line
+   * - store-set ID table
+     - ``msu_store_set_table.sv``
+     - four SRAM copies, 256 word-valid flops, lookup and training access
+   * - slice predictor
+     - ``msu_slice_predictor.sv``
+     - four SRAM copies, 256 word-valid flops, lookup and training access
+   * - last-store table and steering
+     - ``msu_last_store_table.sv``, ``msu_steering.sv``
+     - the cycle-3 loop: table flops with four read and four write ports,
+       aging, clears, set match, cluster choice, guard answer
+   * - credit guard
+     - ``msu_credit_guard.sv``
+     - counts, registered takes, open flags, fallback cluster, input gate
+   * - in-flight load table
+     - ``msu_in_flight_table.sv``
+     - four register-file banks, 128 entry-valid flops
+   * - result stage
+     - ``msu_result.sv``
+     - cycle-4 assembly, age check, in-flight writes, east output register
+   * - training
+     - ``msu_report_capture.sv``, ``msu_squash_merge.sv``,
+       ``msu_update_queue.sv``, ``msu_train_sequencer.sv``,
+       ``msu_clear_timer.sv``, ``msu_counters.sv``
+     - report registers, squash merge, update queue, sequencer and set
+       counter, clear timer, event counters
+   * - register ring
+     - ``msu_ring_node.sv``, ``msu_ring_registers.sv``,
+       ``msu_config_crossing.sv``, ``msu_counter_crossing.sv``
+     - ring node, configuration registers, both crossings
+   * - wrappers
+     - ``msu_sram_256x32.sv``, ``msu_regfile_32x46.sv``,
+       ``msu_clock_gate.sv``, ``msu_sync.sv``
+     - SRAM, register file, clock gate (``ICGx1_ASAP7_75t_R``) and two-flop
+       synchronizer
+
+The macros sit at ``u_store_set_table.g_copy[k].u_sram.u_macro``,
+``u_slice_predictor.g_copy[k].u_sram.u_macro`` and
+``u_in_flight_table.g_bank[k].u_regfile.u_macro`` for k = 0 to 3. The kit's
+Verilog for these macros ORs new data into old and ignores the write mask, so
+we never compile it and simulate with our own models in ``tb/macros/``.
+
+Pipeline
+========
+
+The latency from the dispatch register to the east output register is fixed
+at five cycles. The Brayer-MSU block implementation specification (Targets)
+allows six. We keep the sixth in reserve for a stage that placed timing shows
+to be needed, and decide on it before RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - work
+   * - 0
+     - dispatch register takes the group at the west edge
+   * - 1
+     - memory slot select, hashes and table addresses, which the SRAMs take
+       at the end of the cycle
+   * - 2
+     - store-set ID table and slice predictor read, entry select, word-valid
+       mask
+   * - 3
+     - last-store read, set match, cluster choice under the guard,
+       last-store write, takes registered
+   * - 4
+     - result assembly and age check, in-flight load table write
+   * - 5
+     - east output register
+
+Cycle 3 is the loop that the Brayer-MSU block implementation specification
+(Known risks) warns about. A group's last-store write must reach the next
+group's read one cycle later, so read, match, choice and write close in one
+cycle. We keep the loop short in the following ways.
+
+* Only the cluster and valid bits go round the loop. Write enables and store
+  tags are decoded from the cycle-2 register in parallel with the read.
+* Each read port has its own copy of the set-ID register.
+* The guard's answer for each of the eight possible choices is computed from
+  registered counts in parallel with the read, so the loop sees one 8:1 mux.
+* The takes are registered and subtracted a cycle later, to keep the popcount
+  out of the loop.
+* Only the valid bits of the table are reset.
+* The cone uses LVT cells.
+
+The payload delay line has one clock-gated stage per cycle, enabled by the
+stage's group valid, and its stages can be placed wherever the floorplan
+needs them.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 10 16 26
+
+   * - table
+     - storage
+     - count
+     - size (um)
+     - organization
+   * - store-set ID table
+     - ``fakeram7_256x32``, one copy per memory slot
+     - 4
+     - 8.36 x 42.0
+     - 1,024 entries of 8 bits, four to a word
+   * - slice predictor
+     - ``fakeram7_256x32``, one copy per memory slot
+     - 4
+     - 8.36 x 42.0
+     - 2,048 entries of 4 bits, eight to a word
+   * - in-flight load table
+     - ``fakeregfile_32x46``, bank = ``lsq_slot[1:0]``
+     - 4
+     - 6.08 x 16.8
+     - 128 entries of 45 bits
+   * - last-store table
+     - flops
+     -
+     -
+     - ``LFST_ENTRIES`` entries of 13 bits
+
+The four copies of each SRAM table hold equal contents at every cycle
+boundary. Lookups only read and training only writes, and the single port of
+a copy serves one or the other in a cycle. The two input cycles of a training
+update pay for this. Clearing needs no sweep, because each SRAM table has one
+valid flop per word, shared by its copies. Gate-level runs start the SRAMs
+with random contents, so nothing is ever read from a word before it is
+written or masked, and read data of a cycle whose chip enable was low is
+never used.
+
+``LFST_ENTRIES`` moves the size most, at 13 flops an entry. We plan 128 and
+set it after the first synthesis to come nearest 48,000 cells, within the 64
+to 128 that the Brayer-MSU block implementation specification (Function)
+accepts.
+
+Floorplan
+=========
+
+Outline
+-------
+
+Utilization is standard-cell area plus macro area over core area, on the scan
+netlist at floorplan. The outline is a rectangle 1.5 times as tall as it is
+wide, sized for 48% starting utilization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - first estimate
+     - first synthesis
+   * - scan flops, about 6,000 at 0.36 um2
+     - 2,190 um2
+     - *to be filled*
+   * - other cells, about 40,000 at 0.09 um2
+     - 3,600 um2
+     - *to be filled*
+   * - standard-cell area
+     - about 6,000 um2
+     - *to be filled*
+   * - macros, 8 x 351.1 um2 + 4 x 102.1 um2
+     - 3,218 um2
+     - 3,218 um2
+   * - core area, (cells + macros) / 0.48
+     - 19,204 um2
+     - *to be filled*
+   * - core width, (area / 1.5) ^ 0.5
+     - 113 um
+     - *to be filled*
+   * - core height, 1.5 x width
+     - 170 um
+     - *to be filled*
+
+The outline is recomputed from the first synthesis and fixed at RTL freeze,
+when it joins the locked limits.
+
+Placement
+---------
+
+Data flows from west to east. Micro-op k's pins sit at the same height on
+both long edges, micro-op 0 at the north end, so each micro-op's payload
+crosses straight in a band of 170 / 8 = 21 um.
+
+* The eight SRAMs stand in two rows, flush with the north and south core
+  edges, in the western two thirds. Slots 0 and 1 are in the north row and
+  slots 2 and 3 in the south row. Each slot's store-set ID copy (mirrored,
+  pins east) faces its slice predictor copy (pins west) across a pin channel
+  of about 8 um, which opens into the middle band. A pair is
+  8.36 + 8 + 8.36 = 24.7 um wide, so two pairs with a gap between them take
+  about 57 um of the 75 um.
+* The middle band, 170 - 2 x 42 = 86 um tall, holds the dispatch register and
+  slot select at the west, the last-store table, set match and credit guard
+  in the centre, and result assembly and output registers towards the east.
+* The four register-file banks sit in the north-east beside the report inputs
+  and the training sequencer, pins facing the logic.
+* The ring node, ring registers and crossings sit in the south-east beside
+  the south pins.
+
+The macros block M1 to M4, so the payload of micro-ops 0, 1, 6 and 7 crosses
+the macro rows on M6. Over one row that is 2 x 80 = 160 wires against about
+525 free M6 tracks in 42 um.
+
+Pins
+----
+
+Pins use M4 and M6 on the west and east edges, and M5 and M7 on the north and
+south edges, never on a reserved track.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 14 26
+
+   * - side
+     - ports
+     - pins
+     - edge used
+     - free tracks on the pin layers
+   * - west
+     - ``core_clk``, ``core_rst_n``, ``disp_*``, ``rob_head``,
+       ``squash_*``
+     - 535
+     - 170 um
+     - 3,541 on M4, 2,125 on M6
+   * - east
+     - ``steer_valid``, ``steer_uop``
+     - 641
+     - 170 um
+     - 3,541 on M4, 2,125 on M6
+   * - north
+     - ``rpt_*``, ``credit_return``
+     - 288
+     - about 38 um, north-east
+     - 791 on M5, 475 on M7
+   * - south
+     - ``ring_*``, ``scan_*``
+     - 87
+     - about 38 um, south-east
+     - 791 on M5, 475 on M7
+
+The north side is the tightest, at 288 pins on 1,266 tracks. ``core_clk``
+enters at the middle of the west edge and ``ring_clk`` on the south edge.
+
+Clocking
+========
+
+The ``core_clk`` tree starts at a root buffer in the centre of the core, fed
+from the west pin. Its trunk, from the root down to the last buffer level
+above the leaves, is routed on M6 and M7 off the reserved tracks, and the
+leaf nets on M2 to M5. The SRAM and register-file clock pins are leaves of the
+same register tree, so that the macros are skewed like the flops they talk
+to. Skew within ``core_clk`` must stay under 80 ps.
+
+Clock gates use ``ICGx1_ASAP7_75t_R`` behind ``msu_clock_gate``. One gate
+serves each payload stage of the delay line, and one each group of
+last-store entries. Port registers sit beside their pins, so their clock
+arrival stays close to the tree's mean as the sign-off requires of port
+paths.
+
+The ``ring_clk`` tree is local to the south-east and drives only the ring
+node, the ring registers and the ring side of the crossings.
+
+Power grid
+==========
+
+The standard-cell rails on M1 and M2 are strapped on M5, and a mesh on M8 and
+M9 carries power to the block's supply pins on M9. M6 and M7 carry no straps,
+only the via stacks between M5 and M8, which are placed off the reserved
+tracks. The SRAMs' M4 supply pins are joined by M5 straps over each macro.
+
+Static IR drop must stay under 3% per rail at the typical corner, which is
+21 mV of the 0.7 V supply. The block is one flat level, so the whole 21 mV is
+its own. We share it out as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - segment
+     - budget (mV)
+   * - M8 and M9 mesh from the supply pins
+     - 5
+   * - via stacks from M8 to M5
+     - 3
+   * - M5 straps
+     - 5
+   * - M1 and M2 rails and their vias
+     - 8
+   * - total per rail
+     - 21
+
+The macros draw 8 x 1.2 + 4 x 0.5 = 11.6 mW, as the Brayer-MSU block
+implementation specification (Targets) sets. The cells' share comes from the
+workload activity on the routed netlist.
+
+Manufacturability rules
+=======================
+
+The rules are applied at run time by a flow script to a copy of the kit's
+views under ``build/``, and only tighten them.
+
+* Every fifth track of M6 and M7, evenly spaced, is blocked for the block's
+  own wires and pins, and left to the core's routes over the block.
+* Clock trunks route on M6 and M7 and clock leaves on M2 to M5.
+* Cells with six or more signal pins get one site of padding on each side,
+  held through routing.
+* Signals route no higher than M7, and M8 and M9 carry only power.
+
+Timing budgets
+==============
+
+Cycle 3
+-------
+
+The loop is budgeted at the SS corner (0.63 V, 100 C) with the LVT scan flop
+``SDFHx1_ASAP7_75t_L``. The setup and clock-to-Q figures are mid-table values
+from the kit's Liberty, and the uncommon clock path is an estimate until the
+tree is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ps
+   * - period
+     - 1,250
+   * - setup uncertainty
+     - -38
+   * - 5% OCV on about 150 ps of uncommon clock path, launch and capture
+     - -15
+   * - flop setup
+     - -25
+   * - left for the data path with 5% derate
+     - 1,172
+   * - data path before derate, 1,172 / 1.05
+     - 1,116
+   * - flop clock-to-Q
+     - -65
+   * - logic and wire of the loop
+     - 1,051
+
+A first estimate of the plain RVT chain (set-ID fanout, 128-way select, read
+tree, set match, source choice, guard lookup, broadcast, write mux and reset
+gate) came to 1,280 ps of data path, which misses by 164 ps. The loop as
+planned removes the guard's compare and the count update from the chain,
+and uses LVT.
+
+SRAM stages
+-----------
+
+The SRAM model gives 218 ps from clock to read data and 50 ps of setup and
+hold on its inputs, typical only. The sign-off derates a typical-only
+instance by 10%, so we plan 240 ps of read delay into cycle 2 and 55 ps of
+setup out of cycle 1. Both leave more than 800 ps for logic. The 55 ps hold
+at every SRAM and register-file input needs hold buffers at the fast corner,
+which we expect on every address, data and enable pin. These figures are
+estimates.
+
+Port budgets
+------------
+
+The external delays are the Brayer-MSU block implementation specification's
+(Floorplan and interfaces) and count from the mean clock arrival at the port
+registers. The internal budget is the period less the setup uncertainty and
+the external delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 16 16 18
+
+   * - side
+     - path
+     - external (ps)
+     - clock (ps)
+     - internal (ps)
+   * - west
+     - input pin to dispatch and head registers
+     - 500
+     - 1,250
+     - 712
+   * - west
+     - squash and ready registers to pins
+     - 560
+     - 1,250
+     - 652
+   * - east
+     - output register to pins
+     - 680
+     - 1,250
+     - 532
+   * - north
+     - input pin to report and credit registers
+     - 625
+     - 1,250
+     - 587
+   * - south
+     - ring ports, both ways
+     - 4,000
+     - 10,000
+     - 5,962
+
+In functional mode the scan ports are held to the tightest side budgets
+(625 ps in, 680 ps out). In shift mode every port has 4 ns on a 10 ns clock.
+The east output is the tightest. After 5% derate and 65 ps of clock-to-Q it
+leaves about 440 ps for the output buffer and the wire, so the output
+registers sit within a few micrometres of the east edge.
+
+Crossings
+---------
+
+The configuration bundle and the counter snapshot are held stable from the
+request until the receiving side has captured them, and the request and
+acknowledge pass two-flop synchronizers. Their data paths are therefore
+bounded by ``set_max_delay`` of one core period (1.25 ns) with
+``set_false_path -hold``, each with its reason in the constraints.
+
+Vt plan
+=======
+
+* RVT for most logic, and for hold buffers.
+* LVT for the cycle-3 cone and for the flops.
+* SLVT only where placed timing needs it, at most 25% of the cells.
+
+Scan
+====
+
+Scan is full. Every flop is the scan flop ``SDFH`` (x1 to x4), whose only
+output is QN, so every stage inverts and a chain's shift data alternates in
+polarity. The platform marks ``SDF*`` and ``ICG*`` as don't-use, and the flow
+lifts that for ``SDFH`` and ``ICGx1`` only.
+
+* Eight chains on ``core_clk`` (``scan_in[7:0]`` to ``scan_out[7:0]``) and one
+  on ``ring_clk`` (``scan_in[8]`` to ``scan_out[8]``), so no chain crosses a
+  clock domain.
+* The chains are stitched after placement, in placement order, and balanced
+  to about 750 flops each on ``core_clk``.
+* Every clock gate takes ``scan_en`` on its test enable, so every gated clock
+  runs during shift.
+* In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. One load of
+  the longest chain takes about 750 x 10 ns = 7.5 us.
+* The macros are not in the chains.
+
+Verification
+============
+
+The specification (``doc/interface.rst``) and the reference model come
+before the RTL. The reference model in ``model/`` is a cycle-based Python
+model of the specification, run on the testbench's stimulus, that gives the
+expected outputs and figures. The self-checking testbench is written from the
+specification by someone other than the RTL's author. Its runs are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - content
+   * - ``credit_exhaustion``
+     - all clusters at 7 credits with every micro-op hinted to one cluster,
+       and credits withheld until the input stops
+   * - ``core_reset``
+     - ``core_rst_n`` alone in mid-traffic, with a group offered and a report
+       presented in the first cycle after reset
+   * - ``ring_reset``
+     - ``ring_rst_n`` alone in mid-traffic, and a seed written in mid-traffic
+   * - ``squash_refetch``
+     - squash and refetch through a set whose store was squashed, and reports
+       one cycle apart with the younger second. The testbench's clusters
+       discard the flushed groups and return their credits at up to seven a
+       cycle.
+   * - ``training``
+     - slot reuse with a delayed report, set merge with a store in flight,
+       more new sets than ``LFST_ENTRIES``, and a store held at the ROB head
+   * - ``workload``
+     - sustained workload with a periodic clear. It prints
+       ``FIGURE workload_cycles``, ``FIGURE workload_groups`` and
+       ``FIGURE workload_updates`` for the throughput goal, and gives the
+       activity for power.
+   * - ``ring``
+     - the testbench's ring model loops the unit's ring output back to its
+       input as the next unit's, so one frame passes the unit as two
+       neighbours in a chain
+
+The testbench holds one instance of the design, so a chain of two real units
+is not simulated. The ``ring`` run stands for it.
+
+Two Murphi models, run by ``make model`` with rumur outside CI, come before
+the RTL of training and steering. Each runs at the smallest sizes at which
+requests collide, and checks ownership, data, order and deadlock.
+
+* ``messages`` covers the reports from the slices, the update queue, the
+  squash merge, ownership of in-flight entries, and both crossings across
+  either reset.
+* ``pipeline`` runs the lookup stages cycle by cycle with all tables, the
+  training bubbles, last-store writes and invalidations, the age check, and
+  the credit counts with the guard and input gate.
+
+What they find and what their writer had to decide goes into
+``doc/interface.rst``, and each counterexample becomes a testbench case. A
+model that runs past five minutes is cut down, and its notes say what it
+leaves out.
+
+The sign-off command runs the following checks of function.
+
+* Every testbench run on the RTL, and on the synthesized and final netlists
+  from three random starts and from all ones.
+* Mutants, from the first landing whose testbench passes.
+* Line and branch coverage, from RTL freeze on.
+* Equivalence and the crossing check.
+
+Our own scripts add the following.
+
+* A scan shift simulation through every chain.
+* A short four-state simulation in which no control output is unknown after
+  reset.
+* The elaboration check on ``CLUSTER_CREDITS``, seen to fail once with 32.
+* Each target that the sign-off command does not measure.
+
+Hierarchy
+=========
+
+The design is one flat level. There is no hardened sub-block, so there is no
+flat-timing script across a hierarchy, and the IR-drop limit is not shared
+between levels.

@@ -1,0 +1,37 @@
+include = "signoff/brayer_msu.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/brayer_msu/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/brayer_msu/base/6_final.odb"
+gds = "build/flow/results/asap7/brayer_msu/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/brayer_msu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/brayer_msu_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/macros/fakeregfile_32x46.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by placement after synthesis"
+
+# POWER
+[power]
+workload = "test=workload"
