@@ -167,8 +167,11 @@ Ports
      - both
      - chain outputs, numbered as ``scan_in``. Tied to 0 in RTL.
 
-Every input except ``scan_en`` and the two resets goes into a register before
-any logic uses it, and every output comes straight from a register.
+Every core input except ``core_rst_n`` goes into a register before any logic
+uses it. On the ring side the frame is decoded straight from ``ring_in_valid``
+and ``ring_in_data`` into the ring output register (see `Frame handling`_).
+``scan_en`` drives the clock gates directly. Every output comes straight from
+a register.
 
 Transfers
 ---------
@@ -185,10 +188,28 @@ Below, "edge e" is a rising edge of ``core_clk`` and "the cycle after edge e"
 is the cycle that starts at edge e, in which the registers written at edge e
 drive the outputs.
 
-When ``steer_valid`` is 0, ``steer_uop`` holds the last group sent. When
-``squash_valid`` is 0, ``squash_tag`` holds its last value, which core reset
-sets to 0. When ``ring_out_valid`` is 0, ``ring_out_data`` holds the last
-frame sent.
+Three output registers hold their data between transfers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - register
+     - loads
+     - reset
+   * - ``steer_uop``
+     - when a valid group enters the output register at an edge at which
+       ``core_rst_n`` is sampled high. It holds the last group sent while
+       ``steer_valid`` is 0.
+     - none. It is unknown until the first group leaves.
+   * - ``squash_tag``
+     - with every squash request. It holds its last value while
+       ``squash_valid`` is 0.
+     - 0 by core reset
+   * - ``ring_out_data``
+     - when a frame is taken (``ring_in_valid`` high at an edge at which
+       ``ring_rst_n`` is sampled high). It holds otherwise.
+     - none. It is unknown until the first frame leaves.
 
 Formats
 =======
@@ -408,8 +429,10 @@ Lookup rules
 In cycle 2 each memory slot k gets the set ID ``s_k`` of its store-set ID
 entry, valid when the entry is valid and prediction is enabled, and the slice
 of its slice predictor entry, valid when the entry is valid and the slice
-predictor is enabled. A set ID of ``LFST_ENTRIES`` or more never occurs in a
-valid entry.
+predictor is enabled. Both enables are sampled at edge a+1, together with the
+seeds that form the SRAM addresses. The set ID of an invalid entry and the
+slice of an invalid entry read as 0, which shows only in the in-flight table.
+A set ID of ``LFST_ENTRIES`` or more never occurs in a valid entry.
 
 In cycle 3 the last-store table is read at ``s_k`` for every slot with a valid
 set ID. Its entry holds ``{valid, tag[8:0], cluster[2:0]}`` for the youngest
@@ -609,34 +632,37 @@ rob_tag, store_pc}``. Updates of the reports taken at edge r are written at
 edge r+1, lower-numbered slices first, into the entries that were free before
 that edge. An entry popped at edge r+1 does not make room at that edge.
 Updates that find no free entry are dropped and counted in the queue-full
-counter. Their squash still goes out. Disabling training stops new updates
-from being queued. Updates already queued still run.
+counter. Their squash still goes out.
 
 Update sequencer
 ----------------
 
 The sequencer handles one update at a time in the states below, one cycle
 each. The table gives the edge that ends each state when the report is taken
-at edge r into an empty queue with the sequencer idle.
+at edge r into an empty queue with the sequencer in IDLE.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 76
+   :widths: 16 12 72
 
    * - state
      - ends at
      - action
-   * - POP
+   * - IDLE
      - r+2
-     - head of the queue popped, in-flight entry of its ``lsq_slot`` and the
-       entry-valid flop read
-   * - CHECK
+     - head of the queue popped when the queue is not empty, next state
+       ENTRY_READ. Otherwise the sequencer stays in IDLE.
+   * - ENTRY_READ
      - r+3
+     - in-flight entry of the update's ``lsq_slot`` and its entry-valid flop
+       read at the ending edge
+   * - ENTRY_CHECK
+     - r+4
      - when the entry is invalid or its ``rob_tag`` differs from the
-       update's, the update is dropped and counted in the stale counter, and
-       the sequencer can pop again in the next cycle
+       update's, the update is dropped, counted in the stale counter, and
+       the sequencer returns to IDLE. Otherwise it goes to H1.
    * - H1
-     - t = r+4
+     - t = r+5
      - ``hold_ready`` high, ``disp_ready`` written 0 at t
    * - H2
      - t+1
@@ -645,8 +671,8 @@ at edge r into an empty queue with the sequencer idle.
      - t+2
      - store-set ID table copy 0 read at the load's word, copy 1 at the
        store's word, slice predictor copy 0 at the load's word, each with
-       its word-valid flop, hashed with the seeds of the core copy at that
-       time
+       its word-valid flop, hashed with the seeds of the core copy in this
+       cycle
    * - WR
      - t+3
      - at most one store-set ID word written into all four copies, and the
@@ -654,16 +680,23 @@ at edge r into an empty queue with the sequencer idle.
        word-valid flops.
    * - INV
      - t+4
-     - last-store entry of a new set ID invalidated
+     - last-store entry of a new set ID invalidated, and the set counter
+       steps. Next state H1 when a second pass follows. Otherwise the head
+       of the queue is popped as in IDLE, or the sequencer goes to IDLE when
+       the queue is empty.
 
-The sequencer pops the next update in the cycle after INV, unless a second
-pass follows (see `Store-set rules`_). No group is taken
-at edges t+1 and t+2, so the tables are free at t+2 and t+3 and no group
-writes the last-store table at t+4. Groups taken at edge t or earlier keep
-the lookups of the old tables. The first group taken at edge t+3 or later
-sees the whole update. A word whose flop was 0 at RD is written with all its
-other entries 0. Each pass through H1 and H2 is one training update (a
-bubble).
+``hold_ready`` is a register that is high exactly in H1 and H2. No group is
+taken at edges t+1 and t+2, so the tables are free at t+2 and t+3 and no
+group writes the last-store table at t+4. Groups taken at edge t or earlier
+keep the lookups of the old tables. The first group taken at edge t+3 or
+later sees the whole update. A word whose flop was 0 at RD is written with
+all its other entries 0. Each pass through H1 and H2 is one training update
+(a bubble).
+
+Queued updates that pass their check therefore run one every 7 cycles, from
+ENTRY_READ to INV. After a stale drop the next pop is in the IDLE cycle that
+follows ENTRY_CHECK. A second pass goes from INV straight to H1, with no new
+entry read or check, so its H1 ends at t+5.
 
 Store-set rules
 ---------------
@@ -678,9 +711,10 @@ word-valid masking. L and S may lie in one word, and may be one entry.
    * - L and S
      - write
    * - neither valid
-     - new set ID X from the set counter, which then becomes
-       ``(X + 1) mod LFST_ENTRIES``. L is written with X, and S too when it
-       is in the same word. Last-store entry X is invalidated at INV.
+     - new set ID X from the set counter, which becomes
+       ``(X + 1) mod LFST_ENTRIES`` at the INV edge. L is written with X, and
+       S too when it is in the same word. Last-store entry X is invalidated
+       at INV.
    * - only L valid, ID a
      - S written with a
    * - only S valid, ID b
@@ -692,11 +726,11 @@ word-valid masking. L and S may lie in one word, and may be one entry.
        with the lower one. No last-store entry is invalidated.
 
 When neither is valid and S lies in another word, the update runs a second
-time straight after INV, starting at H1 without a new check. The second pass
-is a second bubble and a second training update. It finds L valid and writes
-S. An update runs at most twice. A second pass that again finds both entries
-invalid, which only a clear between the passes can cause, takes a new set ID
-for L as the first pass did and runs no third pass. The set counter resets to 0
+pass (see `Update sequencer`_), which is a second bubble and a second training
+update. It normally finds L valid and writes S. A clear between the passes
+can leave both entries invalid again. The second pass then takes another new
+set ID for L and is followed by a further pass on the same rule, so the
+number of passes is bounded only by the clears. The set counter resets to 0
 on core reset and is not changed by any clear.
 
 Misforward rule
@@ -733,20 +767,37 @@ Seed change
 -----------
 
 When the core copy of ``ssit_seed`` or ``sp_seed`` changes in any of its 16
-bits at edge c, the state that core reset clears in the tables is cleared at
-edge c+1. That is the word-valid flops of both tables, the in-flight
-entry-valid flops and the last-store valid bits. Lookups with SRAM edge a+1
-at c or earlier use the old seed. The lookup with SRAM edge c+1 uses the new
-seed with the table state before the clear, and can therefore return another
-PC's entry. Lookups with SRAM edge c+2 or later use the new seed on the
+bits at edge c, a clear pulse is registered at that same edge. The pulse is
+high in the first cycle with the new seeds, and the state that core reset
+clears in the tables is cleared at edge c+1, which ends that cycle. That is
+the word-valid flops of both tables, the in-flight entry-valid flops and the
+last-store valid bits. Lookups with SRAM edge a+1 at c or earlier use the
+old seed. The lookup with SRAM edge c+1 uses the new seed with the table state
+before the clear, and can therefore return another PC's entry. Lookups with SRAM edge c+2 or later use the new seed on the
 cleared tables.
 
-Enables
--------
+Sampling points
+---------------
 
-Each enable acts in the stage that uses it, with the value of the core copy
-in that cycle. A group in flight when an enable changes can see the old value
-in earlier stages and the new value in later ones.
+The settings are sampled from the core copy at these points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - setting
+     - sampled
+   * - ``ssit_seed``, ``sp_seed``, prediction and slice predictor enables
+     - at the lookup edge a+1 of each group, and for training in the RD
+       cycle (seeds only)
+   * - forwarding enable
+     - in cycle 4, for the ``fwd`` bit written at a+4
+   * - training enable
+     - at edge r+1, when the updates of the reports taken at r are queued.
+       It does not affect updates already queued.
+
+A group in flight when the forwarding enable changes can therefore see the
+old prediction enable and the new forwarding enable.
 
 Throughput
 ==========
@@ -768,9 +819,13 @@ Register ring
 Frame handling
 --------------
 
-Every frame taken at ``ring_in`` is written to the output register at the
-same edge, so it is on ``ring_out`` in the next cycle with
-``hop = (hop - 1) mod 128``, whether this unit answered it or not. A frame
+The ring node has one register stage. ``ring_in_valid`` and
+``ring_in_data`` are not registered on their own. The hop test, the read
+multiplexer and the hop decrement work on the port values, and the result is
+captured in the ``ring_out`` register at the ring_clk edge that takes the
+frame. The frame is therefore on ``ring_out`` in the cycle after that edge,
+with ``hop = (hop - 1) mod 128``, whether this unit answered it or not. The
+input delay of 4 ns leaves 6 ns of the ring_clk period for this path. A frame
 whose ``hop`` is 0 on arrival is for this unit.
 
 * A write to a writable register updates the register at that edge, and the
@@ -1002,6 +1057,9 @@ Requests that meet
      - the load in the lower memory slot is written. The other is not, and
        its slot's entry-valid flop is cleared, so a report for it is dropped
        as stale.
+   * - two loads of one group with the same ``lsq_slot``
+     - the first load is written and sets the entry-valid flop, which wins
+       over the clear from the second, so the flop stays 1
    * - training read and lookup write of one in-flight row at one edge
      - the read returns the old entry and the old entry-valid flop
    * - queue push and pop at one edge

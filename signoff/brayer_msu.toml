@@ -3,18 +3,18 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/brayer_msu/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/brayer_msu/base/6_final.odb"
-gds = "build/flow/results/asap7/brayer_msu/base/6_final.gds"
+synth = "build/flow/results/1_2_yosys.v"
+odb = "build/flow/results/6_final.odb"
+gds = "build/flow/results/6_final.gds"
 
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/brayer_msu_func.sdc"]
+sdc = ["constraints/brayer_msu.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/brayer_msu_shift.sdc"]
+sdc = ["constraints/brayer_msu.sdc"]
 
 # MACROS
 [[macro]]
