@@ -1,0 +1,85 @@
+export DESIGN_NAME     = brayer_msu
+export DESIGN_NICKNAME = brayer_msu
+export PLATFORM        = asap7
+
+MSU_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
+export MSU_FLOW_DIR = $(MSU_ROOT)/flow
+
+# SOURCES
+MSU_RTL_DIR ?= $(MSU_ROOT)/rtl
+export VERILOG_FILES      = $(sort $(wildcard $(MSU_RTL_DIR)/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(MSU_ROOT)/constraints/brayer_msu.sdc
+
+# Implementation times func with scan_en left free, so that the scan paths
+# get hold repair; sign-off holds it by case analysis in each mode.
+export MSU_SDC_MODE = flow
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+
+# CORNERS
+# Synthesis maps at the slow corner. Placement and repair see both corners,
+# and the macros' single view serves in both (flow.mk makes the fast copy).
+export CORNER          = WC
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MSU_FAST_MACRO_LIBS)
+
+# SYNTHESIS
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+
+# The platform bars SDF* and ICG* and overwrites DONT_USE_CELLS from here, so
+# flow.mk passes the list on make's command line: scan flops and clock gates
+# are allowed, and DFFHQx4 and DFFLQx4 are barred because they have no scan twin.
+
+# FLOORPLAN
+# The outline follows from the scan netlist's area in flow/floorplan.tcl.
+export MSU_UTILIZATION  = 48
+export MSU_ASPECT_RATIO = 1.5
+export MSU_CORE_MARGIN  = 1.08
+export PRE_FLOORPLAN_TCL  = $(MSU_FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(MSU_FLOW_DIR)/post_floorplan.tcl
+
+export MACRO_PLACEMENT_TCL = $(MSU_FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 1.0 1.0
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.0
+export PDN_TCL             = $(MSU_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(MSU_FLOW_DIR)/rules.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M2
+
+# PLACEMENT
+export PLACE_DENSITY                      = 0.60
+export GPL_TIMING_DRIVEN                  = 1
+export GPL_ROUTABILITY_DRIVEN             = 1
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export POST_GLOBAL_PLACE_TCL = $(MSU_FLOW_DIR)/scan.tcl
+export PRE_DETAIL_PLACE_TCL  = $(MSU_FLOW_DIR)/rules.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(MSU_FLOW_DIR)/rules.tcl
+
+# REPAIR
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 20
+export TNS_END_PERCENT    = 100
+
+# CLOCK TREE
+# Port budgets follow the built tree, so the SDC is read again after CTS and
+# the repair runs from the own post-CTS hook.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(MSU_FLOW_DIR)/rules.tcl
+export POST_CTS_TCL           = $(MSU_FLOW_DIR)/post_cts.tcl
+export MSU_SDC                = $(MSU_ROOT)/constraints/brayer_msu.sdc
+
+export SKIP_REPORT_METRICS = 0
