@@ -21,5 +21,18 @@ bench:
 mutants:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants
 
-include model/model.mk
+-include model/model.mk
 include flow/flow.mk
+
+# CONTINUOUS INTEGRATION
+# Bench and mutants on the RTL, then the flow through global placement, held to
+# the constraints (signoff --early) and to the floorplan and scan targets.
+.PHONY: place-gp
+place-gp: $(MSU_FAST_MACRO_LIBS)
+	$(MSU_ORFS) $(MSU_WORK)/results/3_3_place_gp.odb
+
+ci:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/ci
+	$(MAKE) place-gp
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early build/flow/results/3_3_place_gp.odb
+	python3 checks/check_floorplan.py --placed build/flow/results/3_3_place_gp.odb
