@@ -35,3 +35,21 @@ reason = "scan flops are swapped in and chains stitched by placement after synth
 # POWER
 [power]
 workload = "test=workload"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_config_crossing.core_acknowledge", "u_ring.u_config_crossing.ring_request", "u_ring.u_counter_crossing.core_request", "u_ring.u_counter_crossing.ring_acknowledge"]
+reason = "request and acknowledge of the two four-phase handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_config_crossing.bundle"]
+to = ["u_ring.u_config_crossing.clear_all", "u_ring.u_config_crossing.core_config"]
+reason = "configuration bundle held while the request is up, captured on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_counter_crossing.snapshot"]
+to = ["u_ring.u_counter_crossing.ring_counters"]
+reason = "counter snapshot held while the request is up, captured on the synchronized request"
