@@ -21,7 +21,7 @@ bench:
 mutants:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants
 
--include model/model.mk
+include model/model.mk
 include flow/flow.mk
 
 # CONTINUOUS INTEGRATION

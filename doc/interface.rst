@@ -28,9 +28,10 @@ Parameters
      - value
      - use
    * - ``LFST_ENTRIES``
-     - 128
+     - 112
      - entries of the last-store table and number of store-set IDs. 64 to 128
-       is accepted. A set ID is ``$clog2(LFST_ENTRIES)`` bits, carried in a
+       is accepted, and 112 brings the first synthesis nearest 48,000 cells
+       (run synth-1 in runs/). A set ID is ``$clog2(LFST_ENTRIES)`` bits, carried in a
        7-bit field.
    * - ``CLUSTER_CREDITS``
      - 64
@@ -1021,6 +1022,12 @@ Requests that meet
        predictor entry ends with the higher slice.
    * - reports for several loads in one cycle
      - one squash request for the oldest load
+   * - a queued update whose load was squashed, when a refetched load takes
+       the same ``lsq_slot`` and ``rob_tag`` before the update runs
+     - the check passes and the update trains the refetched load's PC. The
+       check cannot tell the two loads apart, and this costs prediction
+       accuracy only, because every prediction is a hint. The same holds
+       when a tag wraps while an update waits.
    * - reports in successive cycles, younger second
      - one request per cycle, the second naming an already squashed micro-op
    * - training update and lookup on one word
@@ -1092,3 +1099,8 @@ Obligations of the environment
   k. From a chain of N units the frame comes back with ``hop``
   (k - N) mod 128.
 * ``scan_en`` is 0 in functional operation.
+* The ROB does not retire a load that a slice has reported until the squash
+  request that covers it has been taken. The request for a report taken at
+  edge r is on ``squash_valid`` in the cycle after edge r+1. Otherwise
+  ``squash_tag`` would name a retired micro-op, the ROB would ignore it, and
+  the violating load would commit.
