@@ -36,3 +36,13 @@ ci:
 	$(MAKE) place-gp
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early build/flow/results/3_3_place_gp.odb
 	python3 checks/check_floorplan.py --placed build/flow/results/3_3_place_gp.odb
+
+# OWN CHECKS
+# Icarus does not take the RTL's indexed packed arrays, so the four-state run
+# uses the RTL as Yosys elaborates it (see checks/xprop_reset.sh).
+.PHONY: xprop scan-shift
+xprop:
+	checks/xprop_reset.sh --elaborate
+
+scan-shift:
+	checks/scan_shift.sh build/flow/results/6_final.odb

@@ -180,10 +180,11 @@ with random contents, so nothing is ever read from a word before it is
 written or masked, and read data of a cycle whose chip enable was low is
 never used.
 
-``LFST_ENTRIES`` moves the size most, at 13 flops an entry. We plan 128 and
-set it after the first synthesis to come nearest 48,000 cells, within the 64
-to 128 that the Brayer-MSU block implementation specification (Function)
-accepts.
+``LFST_ENTRIES`` moves the size most, at 13 flops an entry. We planned 128
+and set it after the first synthesis to come nearest 48,000 cells, within the
+64 to 128 that the Brayer-MSU block implementation specification (Function)
+accepts. The first synthesis gave 51,636 cells at 128 and 48,671 at 112, so
+``LFST_ENTRIES`` is 112 (run synth-1).
 
 Floorplan
 =========
@@ -204,28 +205,30 @@ wide, sized for 48% starting utilization.
      - first synthesis
    * - scan flops, about 6,000 at 0.36 um2
      - 2,190 um2
-     - *to be filled*
+     - 7,225 flops
    * - other cells, about 40,000 at 0.09 um2
      - 3,600 um2
-     - *to be filled*
-   * - standard-cell area
+     - 41,482 cells
+   * - standard-cell area, flops at scan size
      - about 6,000 um2
-     - *to be filled*
+     - 6,603 um2
    * - macros, 8 x 351.1 um2 + 4 x 102.1 um2
      - 3,218 um2
      - 3,218 um2
    * - core area, (cells + macros) / 0.48
      - 19,204 um2
-     - *to be filled*
+     - 20,467 um2
    * - core width, (area / 1.5) ^ 0.5
      - 113 um
-     - *to be filled*
+     - 116.802 um
    * - core height, 1.5 x width
      - 170 um
-     - *to be filled*
+     - 175.230 um
 
-The outline is recomputed from the first synthesis and fixed at RTL freeze,
-when it joins the locked limits.
+The first-synthesis column is the flow's own computation in
+``flow/floorplan.tcl`` at ``LFST_ENTRIES`` 112 (48,719 cells in all, run
+place-2). The outline is recomputed from the synthesis in every run until RTL
+freeze, when it is fixed and joins the locked limits.
 
 Placement
 ---------
@@ -497,9 +500,10 @@ Verification
 ============
 
 The specification (``doc/interface.rst``) and the reference model come
-before the RTL. The reference model in ``model/`` is a cycle-based Python
-model of the specification, run on the testbench's stimulus, that gives the
-expected outputs and figures. The self-checking testbench is written from the
+before the RTL. The reference model (``model/msu_model.sv``) is a
+cycle-based SystemVerilog model of the specification that the testbench runs
+beside the design, and it gives the expected outputs and the workload
+figures. The self-checking testbench is written from the
 specification by someone other than the RTL's author. Its runs are:
 
 .. list-table::
