@@ -32,7 +32,7 @@ place-gp: $(MSU_FAST_MACRO_LIBS)
 	$(MSU_ORFS) $(MSU_WORK)/results/3_3_place_gp.odb
 
 ci:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) place-gp
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early build/flow/results/3_3_place_gp.odb
 	python3 checks/check_floorplan.py --placed build/flow/results/3_3_place_gp.odb

@@ -2,7 +2,7 @@
 
 package msu_model_pkg;
 
-  localparam int LFST_ENTRIES    = 128;
+  localparam int LFST_ENTRIES    = 112;
   localparam int CLUSTER_CREDITS = 64;
   localparam int QUEUE_DEPTH     = 16;
 
@@ -209,39 +209,37 @@ package msu_model_pkg;
     // Compares the state that can still reach an output, so that candidates which differ only in
     // the landing time of a configuration change can be merged.
     function bit same(msu_model other);
-      model_state_t o;
-      o = other.s;
-      if (s.cfg != o.cfg || s.clear_all_pending != o.clear_all_pending) return 0;
-      if (s.timer_restart_pending != o.timer_restart_pending) return 0;
-      if (s.cfg.clear_interval != 0 && s.timer != o.timer) return 0;
-      if (s.disp_ready != o.disp_ready || s.steer_valid != o.steer_valid) return 0;
-      if (s.dispatch_valid != o.dispatch_valid || s.stage1_valid != o.stage1_valid) return 0;
-      if (s.stage2_valid != o.stage2_valid || s.stage3_valid != o.stage3_valid) return 0;
-      if (s.stage4_valid != o.stage4_valid) return 0;
-      if (s.stage1_valid && s.stage1_slot != o.stage1_slot) return 0;
-      if (s.stage2_valid && s.stage2_slot != o.stage2_slot) return 0;
-      if (s.stage3_valid && s.stage3_steer != o.stage3_steer) return 0;
-      if (s.stage4_valid && s.stage4_uop != o.stage4_uop) return 0;
-      if (s.steer_valid && s.steer_uop != o.steer_uop) return 0;
-      if (s.count != o.count || s.takes_q != o.takes_q) return 0;
-      if (s.ssit_wv != o.ssit_wv || s.sp_wv != o.sp_wv || s.ilt_valid != o.ilt_valid) return 0;
-      if (s.lfst_valid != o.lfst_valid) return 0;
-      if (s.seq_state != o.seq_state || s.queue_count != o.queue_count) return 0;
-      if (s.queue_head != o.queue_head || s.queue != o.queue || s.current != o.current) return 0;
-      if (s.repeat_update != o.repeat_update || s.new_set_pending != o.new_set_pending) return 0;
-      if (s.new_set_id != o.new_set_id || s.read_load_index != o.read_load_index) return 0;
-      if (s.read_store_index != o.read_store_index || s.read_sp_index != o.read_sp_index) return 0;
-      if (s.read_load_word != o.read_load_word || s.read_store_word != o.read_store_word) return 0;
-      if (s.read_sp_word != o.read_sp_word || s.ilt_read_pc != o.ilt_read_pc) return 0;
-      if (s.set_counter != o.set_counter || s.counters != o.counters) return 0;
-      if (s.squash_valid != o.squash_valid || s.squash_tag != o.squash_tag) return 0;
-      if (s.groups != o.groups || s.updates != o.updates || s.bubbles != o.bubbles) return 0;
+      if (s.cfg != other.s.cfg || s.clear_all_pending != other.s.clear_all_pending) return 0;
+      if (s.timer_restart_pending != other.s.timer_restart_pending) return 0;
+      if (s.cfg.clear_interval != 0 && s.timer != other.s.timer) return 0;
+      if (s.disp_ready != other.s.disp_ready || s.steer_valid != other.s.steer_valid) return 0;
+      if (s.dispatch_valid != other.s.dispatch_valid || s.stage1_valid != other.s.stage1_valid) return 0;
+      if (s.stage2_valid != other.s.stage2_valid || s.stage3_valid != other.s.stage3_valid) return 0;
+      if (s.stage4_valid != other.s.stage4_valid) return 0;
+      if (s.stage1_valid && s.stage1_slot != other.s.stage1_slot) return 0;
+      if (s.stage2_valid && s.stage2_slot != other.s.stage2_slot) return 0;
+      if (s.stage3_valid && s.stage3_steer != other.s.stage3_steer) return 0;
+      if (s.stage4_valid && s.stage4_uop != other.s.stage4_uop) return 0;
+      if (s.steer_valid && s.steer_uop != other.s.steer_uop) return 0;
+      if (s.count != other.s.count || s.takes_q != other.s.takes_q) return 0;
+      if (s.ssit_wv != other.s.ssit_wv || s.sp_wv != other.s.sp_wv || s.ilt_valid != other.s.ilt_valid) return 0;
+      if (s.lfst_valid != other.s.lfst_valid) return 0;
+      if (s.seq_state != other.s.seq_state || s.queue_count != other.s.queue_count) return 0;
+      if (s.queue_head != other.s.queue_head || s.queue != other.s.queue || s.current != other.s.current) return 0;
+      if (s.repeat_update != other.s.repeat_update || s.new_set_pending != other.s.new_set_pending) return 0;
+      if (s.new_set_id != other.s.new_set_id || s.read_load_index != other.s.read_load_index) return 0;
+      if (s.read_store_index != other.s.read_store_index || s.read_sp_index != other.s.read_sp_index) return 0;
+      if (s.read_load_word != other.s.read_load_word || s.read_store_word != other.s.read_store_word) return 0;
+      if (s.read_sp_word != other.s.read_sp_word || s.ilt_read_pc != other.s.ilt_read_pc) return 0;
+      if (s.set_counter != other.s.set_counter || s.counters != other.s.counters) return 0;
+      if (s.squash_valid != other.s.squash_valid || s.squash_tag != other.s.squash_tag) return 0;
+      if (s.groups != other.s.groups || s.updates != other.s.updates || s.bubbles != other.s.bubbles) return 0;
       for (int w = 0; w < 256; w++) begin
-        if (s.ssit_wv[w] && s.ssit[w] != o.ssit[w]) return 0;
-        if (s.sp_wv[w] && s.sp[w] != o.sp[w]) return 0;
+        if (s.ssit_wv[w] && s.ssit[w] != other.s.ssit[w]) return 0;
+        if (s.sp_wv[w] && s.sp[w] != other.s.sp[w]) return 0;
       end
       for (int e = 0; e < LFST_ENTRIES; e++)
-        if (s.lfst_valid[e] && (s.lfst_tag[e] != o.lfst_tag[e] || s.lfst_cluster[e] != o.lfst_cluster[e]))
+        if (s.lfst_valid[e] && (s.lfst_tag[e] != other.s.lfst_tag[e] || s.lfst_cluster[e] != other.s.lfst_cluster[e]))
           return 0;
       return 1;
     endfunction

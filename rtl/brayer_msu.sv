@@ -2,7 +2,7 @@
 module brayer_msu
   import msu_pkg::*;
 #(
-  parameter int LFST_ENTRIES = 128,
+  parameter int LFST_ENTRIES = 112,
   parameter int CLUSTER_CREDITS = 64
 ) (
   input  logic          core_clk,

@@ -251,7 +251,11 @@ module msu_train_sequencer #(
 
   always_comb begin
     sp_word = sp_load_wv ? sp_load_word : '0;
-    sp_word[4*load_sp_index[2:0] +: 4] = {1'b1, update_slice};
+    for (int e = 0; e < 8; e++) begin
+      if (load_sp_index[2:0] == 3'(e)) begin
+        sp_word[4*e +: 4] = {1'b1, update_slice};
+      end
+    end
   end
 
   assign train_wr_ssit = state == TABLE_WRITE && (load_cleared || new_set || load_joins || store_joins);

@@ -140,7 +140,7 @@ module brayer_msu_tb;
 
   typedef enum int {GEN_IDLE, GEN_RANDOM, GEN_DIRECTED} gen_mode_t;
   typedef enum int {ROB_FOLLOW, ROB_FIXED} rob_mode_t;
-  typedef enum int {RETURN_NORMAL, RETURN_WITHHOLD, RETURN_DRIP, RETURN_QUOTA} return_mode_t;
+  typedef enum int {RETURN_NORMAL, RETURN_WITHHOLD, RETURN_DRIP, RETURN_QUOTA, RETURN_EXCESS} return_mode_t;
 
   gen_mode_t    gen_mode = GEN_IDLE;
   int           offer_percent = 100;
@@ -177,6 +177,7 @@ module brayer_msu_tb;
   int           misforward_percent = 15;
   bit           report_junk = 0;
   bit           report_burst = 0;
+  bit           report_flood = 0;     // every slice every cycle
   bit [7:0]     report_queue_valid [$];
   bit [255:0]   report_queue_data [$];
   bit [8:0]     recent_tag [$];
@@ -278,7 +279,8 @@ module brayer_msu_tb;
     realtime start;
     bit [15:0] held_before;
     start = answered - COUNTER_WINDOW;
-    if (answered < core_reset_end + COUNTER_WINDOW) start = core_reset_start - COUNTER_WINDOW;
+    if (core_reset_start > core_reset_end || answered < core_reset_end + COUNTER_WINDOW)
+      start = core_reset_start - COUNTER_WINDOW;
     if (value == 16'h0 && answered - ring_reset_end < 24 * RING_PERIOD) return 1;
     held_before = 16'h0;
     foreach (counter_time[index][i]) begin
@@ -433,7 +435,15 @@ module brayer_msu_tb;
       bit [255:0] data;
       valid = 0;
       data = {8{next_random()}};
-      if (report_rate > 0 && recent_tag.size() > 0 && (report_burst || pick(1000) < report_rate)) begin
+      if (report_flood && recent_tag.size() > 0) begin
+        for (int slice = 0; slice < 8; slice++) begin
+          int which;
+          which = pick(recent_tag.size());
+          valid[slice] = 1;
+          data[32*slice +: 32] = make_report(slice < 4 ? 2'd1 : 2'd2, recent_slot[which], recent_tag[which],
+                                             pair_store(recent_pc[which]));
+        end
+      end else if (report_rate > 0 && recent_tag.size() > 0 && (report_burst || pick(1000) < report_rate)) begin
         int which;
         int slice;
         int reports;
@@ -474,6 +484,7 @@ module brayer_msu_tb;
                 void'(arrivals[c].pop_front());
                 freed++;
               end
+            RETURN_EXCESS: freed = 7;
             RETURN_QUOTA:
               while (freed < 7 && return_quota[c] > 0 && arrivals[c].size() > 0) begin
                 void'(arrivals[c].pop_front());
@@ -537,9 +548,12 @@ module brayer_msu_tb;
       end
       if (core_cycle % 4 == 0 && candidates.size() > 1) begin
         kept.delete();
-        kept.push_back(candidates[0]);
-        for (int i = 1; i < candidates.size(); i++)
-          if (!candidates[i].same(kept[kept.size() - 1])) kept.push_back(candidates[i]);
+        foreach (candidates[i]) begin
+          bit duplicate;
+          duplicate = 0;
+          for (int j = kept.size() - 1; j >= 0 && !duplicate; j--) duplicate = candidates[i].same(kept[j]);
+          if (!duplicate) kept.push_back(candidates[i]);
+        end
         candidates = kept;
       end
       if (candidates.size() > 600) fail("bench: too many model candidates");
@@ -771,6 +785,253 @@ module brayer_msu_tb;
     if (got != want) fail($sformatf("%s: %0d, expected %0d", what, got, want));
   endfunction
 
+  // waits until a configuration written on the ring has landed in every candidate
+  task automatic wait_landing();
+    cycles(2);
+    while ($realtime <= landing_deadline) @(posedge core_clk);
+    cycles(2);
+  endtask
+
+  // LAST-STORE SWEEP
+  localparam int WRAP_BATCHES = LFST_ENTRIES / 4 + 2;
+  localparam int SWEEP_GROUPS = (LFST_ENTRIES + 3) / 4;
+
+  // load PC of the n-th new set of the bulk allocation, alone in its store-set ID word
+  function automatic bit [13:0] batch_pc(int n);
+    return 14'h2000 + 14'(n / 4 * 16 + n % 4 * 4);
+  endfunction
+
+  // one violation for each of the first count bulk pairs, each making a new set
+  task automatic new_sets(int count, bit [13:0] offset);
+    bit [63:0] uops [8];
+    bit [79:0] uop;
+    for (int first = 0; first < count; first += 4) begin
+      bit [8:0]  tags [4];
+      bit [6:0]  slots [4];
+      bit [13:0] pcs [4];
+      int        size;
+      longint    now;
+      now = core_cycle;
+      size = count - first < 4 ? count - first : 4;
+      for (int i = 0; i < 8; i++) uops[i] = empty_uop();
+      for (int i = 0; i < size; i++) begin
+        tags[i] = take_tag();
+        slots[i] = take_load_slot();
+        pcs[i] = batch_pc(first + i) | offset;
+        uops[i] = make_uop(2'd1, tags[i], slots[i], 3'(i), pcs[i]);
+      end
+      send(group_of(uops));
+      steered(tags[size - 1], now, uop);
+      for (int i = 0; i < size; i++) begin
+        report(i, make_report(2'd1, slots[i], tags[i], pcs[i] ^ 14'h0001));
+        report_gap(1);
+      end
+      wait_reports();
+      while (!training_idle()) @(posedge core_clk);
+    end
+  endtask
+
+  // Every tag is outside the window of one of the two heads, so this empties the last-store table.
+  task automatic age_out(bit [8:0] head);
+    rob_mode = ROB_FIXED;
+    rob_fixed = 9'd0;
+    cycles(3);
+    rob_fixed = 9'd256;
+    cycles(3);
+    rob_fixed = head;
+    cycles(3);
+  endtask
+
+  // Every set ID is written from every memory slot and read back from another one. Over the four
+  // rounds each entry holds tags and clusters in both polarities of every bit.
+  task automatic sweep_last_store(bit [13:0] set_load [LFST_ENTRIES], bit [13:0] set_store [LFST_ENTRIES]);
+    bit [8:0] store_tag [4 * SWEEP_GROUPS];
+    bit [2:0] hint [4 * SWEEP_GROUPS];
+    for (int round = 0; round < 4; round++) begin
+      bit [8:0]  base;
+      bit [8:0]  mask;
+      bit [8:0]  head;
+      bit [63:0] uops [8];
+      longint    start;
+      base = round < 2 ? 9'h010 : 9'h0BA;
+      mask = round % 2 ? 9'h1FF : 9'h000;
+      head = round % 2 ? ~(base + 9'(8 * SWEEP_GROUPS - 2)) : base;
+      for (int index = 0; index < 4 * SWEEP_GROUPS; index++) begin
+        store_tag[index] = (base + 9'(2 * index)) ^ mask;
+        hint[index] = round < 2 ? 3'(index % 8) : 3'((3 * index + 1) % 8);
+        if (round % 2) hint[index] = ~hint[index];
+      end
+      quiesce();
+      age_out(head);
+      start = core_cycle;
+
+      // two store groups, then their two load groups
+      for (int pair = 0; pair < SWEEP_GROUPS; pair += 2) begin
+        for (int group = pair; group < pair + 2 && group < SWEEP_GROUPS; group++) begin
+          for (int position = 0; position < 4; position++) begin
+            int index;
+            index = 4 * group + (position + 4 - round) % 4;
+            uops[position] = make_uop(2'd2, store_tag[index], 7'(index), hint[index],
+                                      set_store[index % LFST_ENTRIES]);
+          end
+          for (int position = 4; position < 8; position++) uops[position] = empty_uop();
+          directed_groups.push_back(group_of(uops));
+        end
+        for (int group = pair; group < pair + 2 && group < SWEEP_GROUPS; group++) begin
+          for (int position = 0; position < 4; position++) begin
+            int index;
+            index = 4 * group + (position + 7 - round) % 4;
+            uops[position] = make_uop(2'd1, store_tag[index] + 9'd1, take_load_slot(), 3'(pick(8)),
+                                      set_load[index % LFST_ENTRIES]);
+          end
+          for (int position = 4; position < 8; position++) uops[position] = empty_uop();
+          directed_groups.push_back(group_of(uops));
+        end
+      end
+      quiesce();
+
+      for (int index = 0; index < 4 * SWEEP_GROUPS; index++) begin
+        bit [79:0] store;
+        bit [79:0] load;
+        string     what;
+        what = $sformatf("last-store sweep round %0d set %0d", round, index % LFST_ENTRIES);
+        if (steered_cycle[store_tag[index]] <= start || steered_cycle[store_tag[index] + 9'd1] <= start)
+          fail({"bench: micro-op missing in ", what});
+        store = steered_uop[store_tag[index]];
+        load = steered_uop[store_tag[index] + 9'd1];
+        if (index < LFST_ENTRIES) expect_field({what, " store cluster"}, store[66:64], hint[index]);
+        expect_field({what, " load pred_valid"}, load[67], 1);
+        expect_field({what, " load pred_tag"}, load[76:68], store_tag[index]);
+        expect_field({what, " load cluster"}, load[66:64], store[66:64]);
+        expect_field({what, " load source"}, load[79:78], 1);
+      end
+    end
+
+    // A new set for every ID while the last round's entries are live. Each new set's invalidation
+    // must hide the old store from the new set's load.
+    new_sets(LFST_ENTRIES, 14'h0002);
+    for (int first = 0; first < LFST_ENTRIES; first += 4) begin
+      bit [63:0] uops [8];
+      bit [8:0]  tags [4];
+      longint    now;
+      now = core_cycle;
+      for (int i = 0; i < 8; i++) uops[i] = empty_uop();
+      for (int i = 0; i < 4 && first + i < LFST_ENTRIES; i++) begin
+        tags[i] = take_tag();
+        uops[i] = make_uop(2'd1, tags[i], take_load_slot(), 3'(i), batch_pc(first + i) | 14'h0002);
+      end
+      directed_groups.push_back(group_of(uops));
+      quiesce();
+      for (int i = 0; i < 4 && first + i < LFST_ENTRIES; i++) begin
+        if (steered_cycle[tags[i]] <= now) fail("bench: load of a new set missing");
+        expect_field($sformatf("load of new set %0d after the invalidation pred_valid",
+                               (candidates[0].s.set_counter + first + i) % LFST_ENTRIES),
+                     steered_uop[tags[i]][67], 0);
+      end
+    end
+    age_out(next_tag - 9'd8);
+  endtask
+
+  // PERIODIC CLEAR
+  // Streams one load a cycle behind a live store of the set and returns the acceptance edge of the
+  // first load that lost its prediction. The set is trained again when a clear came too early.
+  task automatic clear_edge(int pair, int interval, output longint at);
+    bit [8:0] store_tag;
+    bit [8:0] tags [$];
+    longint   offered [$];
+    bit       seen;
+    bit       early;
+    int       count;
+    at = -1;
+    for (int attempt = 0; attempt < 4 && at < 0; attempt++) begin
+      train_pair(load_pc[pair], store_pc[pair], 1 + attempt);
+      store_tag = take_tag();
+      rob_mode = ROB_FIXED;
+      rob_fixed = store_tag;
+      send(single(make_uop(2'd2, store_tag, 7'd8, 3'd3, store_pc[pair])));
+      seen = 0;
+      early = 0;
+      count = 0;
+      tags.delete();
+      offered.delete();
+      while (at < 0 && !early) begin
+        if (directed_groups.size() == 0) begin
+          bit [8:0] tag;
+          tag = store_tag + 9'd1 + 9'(count % 200);
+          directed_groups.push_back(single(make_uop(2'd1, tag, take_load_slot(), 3'd0, load_pc[pair])));
+          tags.push_back(tag);
+          offered.push_back(core_cycle);
+          count++;
+          if (count > 256 * interval + 400) fail($sformatf("no periodic clear with clear_interval %0d", interval));
+        end
+        @(posedge core_clk);
+        while (tags.size() > 0 && at < 0 && steered_cycle[tags[0]] > offered[0]) begin
+          if (steered_uop[tags[0]][67]) seen = 1;
+          else if (seen) at = steered_cycle[tags[0]] - 5;
+          else early = 1;
+          void'(tags.pop_front());
+          void'(offered.pop_front());
+        end
+      end
+      quiesce();
+      next_tag = store_tag + 9'd202;
+    end
+    if (at < 0) fail("bench: the set never held a prediction up to a periodic clear");
+  endtask
+
+  // two clears one interval apart
+  task automatic check_clear_period(bit [15:0] interval);
+    longint first;
+    longint second;
+    ring_write(8'h02, interval);
+    settle();
+    clear_edge(0, int'(interval), first);
+    clear_edge(0, int'(interval), second);
+    expect_field($sformatf("cycles between periodic clears with clear_interval %0d", interval),
+                 int'(second - first), 256 * int'(interval));
+  endtask
+
+  // SEED CHANGES
+  // Each seed bit is changed on its own. The change must clear the in-flight table, so a report for a
+  // load dispatched before it is dropped as stale.
+  task automatic seed_step(bit [7:0] address, bit [15:0] seed);
+    bit [8:0]  tag;
+    bit [6:0]  slot;
+    bit [79:0] uop;
+    longint    now;
+    now = core_cycle;
+    tag = take_tag();
+    slot = take_load_slot();
+    send(single(make_uop(2'd1, tag, slot, 3'd0, load_pc[3])));
+    steered(tag, now, uop);
+    ring_write(address, seed);
+    wait_landing();
+    report(2, make_report(2'd1, slot, tag, store_pc[3]));
+    wait_reports();
+    while (!training_idle()) @(posedge core_clk);
+    cycles(4);
+  endtask
+
+  task automatic seed_walk();
+    bit [15:0] seed;
+    bit [15:0] stale_start;
+    bit [15:0] stale_end;
+    settle();
+    ring_read(8'h13, stale_start);
+    for (int address = 0; address < 2; address++) begin
+      seed = 16'h0000;
+      for (int b = 0; b < 16; b++) begin
+        seed[b] = 1'b1;
+        seed_step(8'(address), seed);
+      end
+      ring_write(8'(address), 16'h0000);
+      wait_landing();
+    end
+    settle();
+    ring_read(8'h13, stale_end);
+    expect_field("stale drops after single-bit seed changes", stale_end - stale_start, 32);
+  endtask
+
   // TESTS
   task automatic test_basic();
     bit [63:0] uops [8];
@@ -952,9 +1213,32 @@ module brayer_msu_tb;
   endtask
 
   task automatic test_core_reset();
-    bit [8:0] tag;
+    bit [8:0]  tag;
+    bit [15:0] value;
     ring_write(8'h00, 16'h0155);
     settle();
+
+    // credits returned beyond the reset value stop at 127
+    return_mode = RETURN_EXCESS;
+    cycles(12);
+    return_mode = RETURN_NORMAL;
+    for (int c = 0; c < 8; c++) expect_field($sformatf("cluster %0d model count", c), candidates[0].s.count[c], 127);
+
+    // reports on every slice in every cycle, read while they count, until the queue-full count saturates
+    gen_mode = GEN_RANDOM;
+    cycles(40);
+    gen_mode = GEN_IDLE;
+    report_flood = 1;
+    for (int i = 0; i < 48 || candidates[0].s.counters[COUNT_DROPPED_FULL] != 16'hFFFF; i++) begin
+      read_counters();
+      if (i > 200) fail("bench: queue-full count did not saturate");
+    end
+    report_flood = 0;
+    quiesce();
+    settle();
+    ring_read(8'h12, value);
+    expect_field("saturated queue-full count", value, 16'hFFFF);
+    read_counters();
     gen_mode = GEN_RANDOM;
     report_rate = 80;
     cycles(300);
@@ -979,6 +1263,20 @@ module brayer_msu_tb;
     cycles(400);
     read_counters();
     quiesce();
+    read_counters();
+
+    // A core reset over several ring_clk edges leaves the ring side waiting with its request up.
+    // The reset ends at every core_clk phase of a ring_clk period, and a seed change must land after it.
+    for (int phase = 0; phase < 8; phase++) begin
+      core_reset_request = 1;
+      cycles(24);
+      @(posedge ring_clk);
+      cycles(phase);
+      core_reset_request = 0;
+      next_load_slot = 0;
+      wait_landing();
+      seed_step(8'h00, 16'h0155 ^ 16'(phase + 1));
+    end
     read_counters();
   endtask
 
@@ -1120,6 +1418,9 @@ module brayer_msu_tb;
     bit [8:0]  sweep_tag [64];
     bit [6:0]  sweep_slot [64];
     int        bubbles;
+    int        first_set;
+    bit [13:0] set_load [LFST_ENTRIES];
+    bit [13:0] set_store [LFST_ENTRIES];
 
     // slot reuse, the delayed report is stale
     now = core_cycle;
@@ -1260,41 +1561,29 @@ module brayer_msu_tb;
                  stale + 2);
 
     // more new sets than last-store entries
-    for (int batch = 0; batch < 34; batch++) begin
-      bit [8:0]  tags [4];
-      bit [6:0]  slots [4];
-      bit [13:0] pcs [4];
-      now = core_cycle;
-      for (int i = 0; i < 4; i++) begin
-        tags[i] = take_tag();
-        slots[i] = take_load_slot();
-        pcs[i] = 14'(16'h2000 + batch * 16 + i * 4);
-        uops[i] = make_uop(2'd1, tags[i], slots[i], 3'(i), pcs[i]);
-      end
-      for (int i = 4; i < 8; i++) uops[i] = empty_uop();
-      send(group_of(uops));
-      steered(tags[3], now, uop);
-      for (int i = 0; i < 4; i++) begin
-        report(i, make_report(2'd1, slots[i], tags[i], pcs[i] ^ 14'h0001));
-        report_gap(1);
-      end
-      wait_reports();
-      while (!training_idle()) @(posedge core_clk);
-    end
+    first_set = candidates[0].s.set_counter;
+    new_sets(4 * WRAP_BATCHES, 14'h0000);
 
-    // set 3 was taken by the first batch and again after the wrap
+    // the first load of the first batch and the load LFST_ENTRIES new sets later share a set
     rob_fixed = next_tag - 9'd8;
     rob_mode = ROB_FIXED;
     now = core_cycle;
     store_tag = take_tag();
     tag_a = take_tag();
-    uops[0] = make_uop(2'd2, store_tag, 7'd6, 3'd2, 14'h2000 ^ 14'h0001);
-    uops[1] = make_uop(2'd1, tag_a, take_load_slot(), 3'd0, 14'h2200);
+    uops[0] = make_uop(2'd2, store_tag, 7'd6, 3'd2, batch_pc(0) ^ 14'h0001);
+    uops[1] = make_uop(2'd1, tag_a, take_load_slot(), 3'd0, batch_pc(LFST_ENTRIES));
     for (int i = 2; i < 8; i++) uops[i] = empty_uop();
     send(group_of(uops));
     steered(tag_a, now, uop);
     expect_field("load of a set named again after the wrap pred_valid", uop[67], 1);
     expect_field("load of a set named again after the wrap pred_tag", uop[76:68], store_tag);
+
+    // the newest pair of every set ID, then every entry through every port
+    for (int n = 0; n < 4 * WRAP_BATCHES; n++) begin
+      set_load[(first_set + n) % LFST_ENTRIES] = batch_pc(n);
+      set_store[(first_set + n) % LFST_ENTRIES] = batch_pc(n) ^ 14'h0001;
+    end
+    sweep_last_store(set_load, set_store);
     rob_mode = ROB_FOLLOW;
 
     // new sets against a clear every 256 cycles, one report every 12 cycles, so that some clear
@@ -1327,7 +1616,12 @@ module brayer_msu_tb;
     if (bubbles <= 128) fail($sformatf("bench: no clear between two passes, %0d bubbles", bubbles));
     $display("%0d bubbles for 64 new sets in two words", bubbles);
     rob_mode = ROB_FOLLOW;
-    ring_write(8'h02, 16'h0100);
+    check_clear_period(16'h0001);
+    check_clear_period(16'h0002);
+    rob_mode = ROB_FOLLOW;
+
+    // without clears the landing edge of the interval leaves no trace, so one model candidate is left
+    ring_write(8'h02, 16'h0000);
     settle();
 
     gen_mode = GEN_RANDOM;
@@ -1339,8 +1633,11 @@ module brayer_msu_tb;
     read_counters();
   endtask
 
+  localparam bit [15:0] PATTERNS [4] = '{16'hFFFF, 16'h0000, 16'hAAAA, 16'h5555};
+
   task automatic test_ring();
     bit [15:0] value;
+    bit [6:0]  slot;
     bit [63:0] uops [8];
     bit [79:0] uop;
     bit [8:0]  store_tag;
@@ -1436,9 +1733,66 @@ module brayer_msu_tb;
     expect_field("load pred_valid with prediction enabled", uop[67], 1);
     expect_field("load fwd with forwarding disabled", uop[77], 0);
     ring_write(8'h03, 16'h000F);
+    settle();
+    read_counters();
+
+    // every bit of every writable register set and cleared
+    // The interval goes back to 0 after each pattern, because the timer phase of a landing that the
+    // outputs cannot show would keep one model candidate per landing edge.
+    foreach (PATTERNS[i])
+      for (int address = 0; address < 4; address++) begin
+        ring_write(8'(address), PATTERNS[i]);
+        ring_read(8'(address), value);
+        expect_field($sformatf("register %02h read after writing %04h", address, PATTERNS[i]), value,
+                     address == 3 ? PATTERNS[i] & 16'h000F : PATTERNS[i]);
+        if (address == 2) begin
+          ring_write(8'h02, 16'h0000);
+          settle();
+        end
+      end
+    ring_write(8'h00, 16'h0000);
+    ring_write(8'h01, 16'h0000);
+    ring_write(8'h03, 16'h000F);
+
+    seed_walk();
+
+    // training disabled: a violation is counted and squashed, and trains nothing
+    ring_write(8'h03, 16'h0007);
+    settle();
+    now = core_cycle;
+    load_tag = take_tag();
+    slot = take_load_slot();
+    send(single(make_uop(2'd1, load_tag, slot, 3'd0, load_pc[5])));
+    steered(load_tag, now, uop);
+    report(3, make_report(2'd1, slot, load_tag, store_pc[5]));
+    wait_reports();
+    cycles(12);
+    ring_write(8'h03, 16'h000F);
+    settle();
+    now = core_cycle;
+    store_tag = take_tag();
+    load_tag = take_tag();
+    uops[0] = make_uop(2'd2, store_tag, 7'd1, 3'd3, store_pc[5]);
+    uops[1] = make_uop(2'd1, load_tag, take_load_slot(), 3'd1, load_pc[5]);
+    for (int i = 2; i < 8; i++) uops[i] = empty_uop();
+    send(group_of(uops));
+    steered(load_tag, now, uop);
+    expect_field("load pred_valid after a report with training disabled", uop[67], 0);
     ring_write(8'h02, 16'h0100);
     settle();
     read_counters();
+
+    // every other address, back to back with the core in reset: writes are ignored and reads
+    // answer 0 (the reset leaves one model candidate)
+    core_reset_request = 1;
+    ring_write(8'h00, 16'hA5C3);
+    ring_write(8'h01, 16'h3C5A);
+    for (int address = 4; address < 256; address++) ring_frame(7'd0, 1'b1, 8'(address), 16'hFFFF);
+    for (int address = 0; address < 256; address++) ring_frame(7'd0, 1'b0, 8'(address), 16'h0000);
+    ring_wait();
+    core_reset_request = 0;
+    next_load_slot = 0;
+    settle();
   endtask
 
   task automatic test_random();
