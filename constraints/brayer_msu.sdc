@@ -119,6 +119,14 @@ set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$ring_outside -max $scan_in_budget -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
 
+# In the flow mode scan_en is left free only so that the scan paths get hold
+# repair. Its setup paths exist in no real mode (func holds it at 0, shift
+# times it at 10 ns), and at 1.25 ns they would pull the repair toward the
+# clock gates' enables and the ring flops, so they are not timed there.
+if {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 # CLOCK CROSSINGS
 # The configuration bundle and the counter snapshot cross between the clocks
 # under a request and acknowledge handshake with two-flop synchronizers, and

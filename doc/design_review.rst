@@ -11,8 +11,11 @@ cases of a second review of the plan, all of which held. Their fixes are
 settled in ``doc/interface.rst``, and those of both reviews are carried into
 ``doc/interface.rst`` and ``doc/plan.rst``.
 
-Every covering test or run is planned. None has run yet, and this table is
-updated as they run.
+The last column names the test or run that covers each row and its result.
+Bench runs are those of ``design.json`` on the RTL at commit 22a2cc2, all
+passing under ``signoff`` (lock, design, bench, coverage, mutants). Murphi
+runs are those of ``make model`` (doc/models.rst). Gate-level runs are not
+made yet, and a row that rests on them says so.
 
 Design review record
 ====================
@@ -35,7 +38,8 @@ Design review record
      - Fallback to the cluster with the most credits, open at 16, and an
        input gate that guarantees an open fallback to every group that can
        reach the guard.
-     - Murphi ``pipeline``, run ``credit_exhaustion`` (planned)
+     - Murphi ``pipeline`` (passes; the weaker gate fails), run
+       ``credit_exhaustion`` (passes, with every count at 7)
    * - 2
      - Updating the counts in cycle 3 adds decode, popcount and subtract
        after the final cluster, about 1,490 ps at RVT. Counting a cycle late
@@ -44,8 +48,9 @@ Design review record
      - serious
      - Takes registered and subtracted one edge later. The threshold of 16
        covers the group in flight.
-     - placed timing at SS, run place-1, and run ``credit_exhaustion``
-       (planned)
+     - placed timing at SS in place-1 and cts-1 (the count update is
+       outside cycle 3 and the loop meets timing), run ``credit_exhaustion``
+       (passes)
    * - 3
      - With 128 entries at RVT the loop is about 1,280 ps of data path, or
        1,380 ps with OCV and setup, against 1,212 ps.
@@ -53,7 +58,9 @@ Design review record
      - Only cluster and valid bits in the loop, decode in parallel, one
        set-ID register per read port, guard answers precomputed for every
        choice, only valid bits reset, LVT in the cone.
-     - placed timing at SS, run place-1 (planned)
+     - placed timing at SS: +38.4 ps after placement (place-1), +6.9 ps
+       after the clock tree (cts-1). Synthesis merges the per-port copies of
+       the set-ID register, so the loop met without them.
    * - 4
      - Counts reset to 0 with empty issue queues never see a credit return,
        so ``disp_ready`` stays low. Counts reset to full while a cluster keeps
@@ -61,7 +68,7 @@ Design review record
      - serious
      - Counts reset to ``CLUSTER_CREDITS``, ``credit_return`` ignored in
        reset, and ``core_rst_n`` required together with the clusters' reset.
-     - run ``core_reset`` (planned)
+     - run ``core_reset`` (passes)
    * - 5
      - A last-store entry holds store tag 42 and a report squashes from tag
        40. The refetched load, again tag 40, reads tag 42, which aging keeps,
@@ -69,7 +76,8 @@ Design review record
      - serious
      - Cycle 4 keeps a prediction only when (load tag - store tag) mod 512
        lies in 1 to 255, and clears it and the hint otherwise.
-     - run ``squash_refetch``, Murphi ``pipeline`` (planned)
+     - run ``squash_refetch`` (passes). The Murphi ``pipeline`` model leaves
+       the age check out.
    * - 6
      - After a squash, load-queue slot 12 goes to another load. A queued
        report for the old load in slot 12 trains the new load's PC.
@@ -78,7 +86,7 @@ Design review record
        invalid entry or a tag mismatch drops the update and counts it.
      - run ``training`` (slot reuse with a delayed report), run
        ``core_reset`` (report in the first cycle after reset), Murphi
-       ``messages`` (planned)
+       ``messages`` (both pass)
    * - 7
      - ``ring_rst_n`` alone in mid-traffic returns the seeds to their
        defaults, so every PC reads another PC's entries. A ring reset during
@@ -87,14 +95,14 @@ Design review record
      - A seed change in the core copy clears the tables as core reset does.
        The bundle is loaded only while the handshake is idle and has no
        reset.
-     - run ``ring_reset``, Murphi ``messages`` (planned)
+     - run ``ring_reset``, Murphi ``messages`` (both pass)
    * - 8
      - With 96 entries and a 7-bit counter wrapping at 128, the 97th new set
        takes ID 96, which has no entry.
      - moderate
      - The set counter wraps at ``LFST_ENTRIES``.
-     - run ``training`` (more new sets than ``LFST_ENTRIES``), Murphi
-       ``pipeline`` at a table size that is not a power of two (planned)
+     - run ``training`` at ``LFST_ENTRIES`` 112, which is not a power of
+       two (more new sets than entries; passes)
    * - 9
      - Store Sa of set 5 is in flight in last-store entry 5. A violation
        merges set 9 into set 5 and clears the entry, and the next load of set
@@ -102,8 +110,8 @@ Design review record
      - moderate
      - Only a new ID from the counter invalidates its entry. A merge keeps
        it.
-     - run ``training`` (merge with a store in flight), Murphi ``pipeline``
-       (planned)
+     - run ``training`` (merge with a store in flight; passes), Murphi
+       ``pipeline`` (passes)
    * - 10
      - The kit's macro models OR writes and ignore the mask. Merging set 9
        (entry 0x89) into set 5 writes 0x85 over 0x89 and leaves 0x8D, and
@@ -111,7 +119,8 @@ Design review record
      - moderate
      - Our own models with overwrite and mask. The kit's Verilog is never
        compiled, and read data of a disabled cycle is never used.
-     - run ``training`` on RTL and on the gate-level netlists (planned)
+     - run ``training`` on RTL (passes). The gate-level runs are not made
+       yet.
    * - 11
      - 6,000 scan flops take 2,190 um2 and the smallest allowed cells about
        0.09 um2, so the cells are near 6,000 um2 rather than 4,000, and the
@@ -119,22 +128,23 @@ Design review record
      - moderate
      - Outline of 113 by 170 um until the first synthesis, recomputed from
        it, and the don't-use on ``SDFH`` and ``ICG`` lifted.
-     - first synthesis cell area and the floorplan's utilization (planned)
+     - synth-1 (48,671 cells at 112 entries) and place-2 (outline 116.802
+       by 175.230 um at 48.0% starting utilization)
    * - 12
      - A 256-cycle clearing sweep each interval gives N - 2U - 256 groups in
        N cycles, below the required N - 2U.
      - moderate
      - One valid flop per SRAM word, all cleared in one cycle, with no
        sweep.
-     - run ``workload`` with a periodic clear, and the throughput goal
-       (planned)
+     - run ``workload`` with a periodic clear: 2,400 cycles, 2,042 groups
+       and 179 updates, so the goal's slack is 0 (passes)
    * - 13
      - A store with tag 0x040 waits at the head with ``rob_head`` 0x040. A
        rule of "younger than the head" clears its entry and a load of its set
        passes it.
      - minor
      - An entry is live while (tag - ``rob_head``) mod 512 is below 256.
-     - run ``training`` (store held at the ROB head) (planned)
+     - run ``training`` (store held at the ROB head; passes)
 
 Second review
 =============
@@ -171,8 +181,9 @@ Second review
      - The gate needs one cluster with ``count - takes_q`` of at least
        16 + 8 per valid group in the dispatch, cycle-1 and cycle-2 registers.
        ``CLUSTER_CREDITS`` must lie in 40 to 120, checked at elaboration.
-     - Murphi ``pipeline``, run ``credit_exhaustion``, elaboration check
-       with ``CLUSTER_CREDITS`` 32 (planned)
+     - Murphi ``pipeline`` (the weaker gate fails with this case, the rule
+       passes), run ``credit_exhaustion`` (passes), elaboration with
+       ``CLUSTER_CREDITS`` 32 stops with the check's message
    * - S3
      - The ROB holds tags 5 to 60. Slice 0 reports load 10 and slice 1,
        one cycle later, load 30. The unit sends 10 and then 30, and a ROB
@@ -181,8 +192,8 @@ Second review
      - The interface states that ``squash_tag`` may name an already squashed
        micro-op and that the ROB ignores a tag outside its head-to-tail
        range. The unit is unchanged.
-     - run ``squash_refetch`` (reports one cycle apart, younger second)
-       (planned)
+     - run ``squash_refetch`` (reports one cycle apart, younger second;
+       passes)
    * - S4
      - A unit that decrements only nonzero hop counts forwards an answered
        frame with hop 0. A write to unit 5 then also writes units 6 to 95,
@@ -192,7 +203,7 @@ Second review
        so an answered frame leaves with 127. The ring controller expects
        this in a chain of up to 96 units.
      - run ``ring``, in which the testbench's ring model feeds the unit's
-       output back as the next unit's input (planned)
+       output back as the next unit's input (passes)
    * - S5
      - The ring side's synchronized request rises at ring edge R1, so it
        captures the snapshot at R2. A core reset 2.5 ns before R2 clears the
@@ -203,4 +214,5 @@ Second review
      - The snapshot is not loaded during core reset nor for 32 ``core_clk``
        cycles (four ``ring_clk`` periods) after it.
      - Murphi ``messages``, run ``core_reset`` (counter read across the
-       reset) (planned)
+       reset, and resets ending at eight phases of ``ring_clk``; passes).
+       The Murphi model needs a hold-off of at least 16 cycles.

@@ -78,8 +78,26 @@ export TNS_END_PERCENT    = 100
 # Port budgets follow the built tree, so the SDC is read again after CTS and
 # the repair runs from the own post-CTS hook.
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(MSU_FLOW_DIR)/rules.tcl
+export PRE_CTS_TCL            = $(MSU_FLOW_DIR)/cts.tcl
 export POST_CTS_TCL           = $(MSU_FLOW_DIR)/post_cts.tcl
 export MSU_SDC                = $(MSU_ROOT)/constraints/brayer_msu.sdc
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL  = $(MSU_FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(MSU_FLOW_DIR)/post_global_route.tcl
+
+# DETAILED ROUTE
+export PRE_DETAIL_ROUTE_TCL = $(MSU_FLOW_DIR)/detail_route.tcl
+
+# FILL AND FINISH
+# Fill and decap cells of the flops' Vt only. The register-file macros have
+# no layout in the kit.
+export FILL_CELLS            = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L \
+                               DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L \
+                               DECAPx10_ASAP7_75t_L
+export GDS_ALLOW_EMPTY       = fake.*
+export PRE_FINAL_REPORT_TCL  = $(MSU_FLOW_DIR)/final.tcl
+export POST_FINAL_REPORT_TCL = $(MSU_FLOW_DIR)/post_final.tcl
 
 export SKIP_REPORT_METRICS = 0

@@ -7,6 +7,15 @@ set core_urx [expr {double([$core xMax]) / $dbu}]
 set core_ury [expr {double([$core yMax]) / $dbu}]
 set core_width [expr {$core_urx - $core_llx}]
 
+# place_macro puts a macro on a multiple of the M4 pitch. A macro against the
+# north edge is placed on the multiple just below it, so that rounding never
+# lifts it past the core.
+set macro_pitch [expr {double([[[[ord::get_db] getTech] findLayer M4] getPitch]) / $dbu}]
+proc below_top {height} {
+  upvar 1 core_ury core_ury macro_pitch macro_pitch
+  return [expr {floor(($core_ury - $height) / $macro_pitch + 1e-6) * $macro_pitch}]
+}
+
 proc find_macro {master_name path} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $master_name} continue
@@ -42,7 +51,7 @@ for {set slot 0} {$slot < 4} {incr slot} {
   set column [expr {$slot % 2}]
   set pair_x [expr {$core_llx + $pair_gap + $column * ($pair_width + $pair_gap)}]
   if {$slot < 2} {
-    set y [expr {$core_ury - $sram_height}]
+    set y [below_top $sram_height]
     set store_set_orientation MY
     set slice_orientation R0
   } else {
@@ -68,7 +77,7 @@ set column_b [expr {$core_urx - $east_gap - $regfile_width}]
 set column_a [expr {$column_b - $pin_channel - $regfile_width}]
 for {set bank 0} {$bank < 4} {incr bank} {
   set x [expr {$bank % 2 ? $column_b : $column_a}]
-  set y [expr {$core_ury - (1 + $bank / 2) * $regfile_height}]
+  set y [below_top [expr {(1 + $bank / 2) * $regfile_height}]]
   set regfile [find_macro fakeregfile_32x46 "u_in_flight_table.g_bank\[$bank\].u_regfile.u_macro"]
   place_at $regfile $x $y R0
 }

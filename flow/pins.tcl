@@ -96,7 +96,8 @@ for {set k 0} {$k < 8} {incr k} {
 }
 
 # WEST AND EAST: CONTROL BAND
-# The clock enters in the middle of the west edge.
+# The clock enters in the middle of the west edge. Both clock ports sit on
+# the trunk layers, so the router keeps the net to the root buffer there.
 set control_top [expr {[band_top 4] + $control_height}]
 set west_controls [list disp_valid disp_ready core_rst_n]
 for {set bit 0} {$bit < 9} {incr bit} { lappend west_controls "rob_head\[$bit\]" }
@@ -106,7 +107,9 @@ set control_step [expr {$control_height / ([llength $west_controls] + 1)}]
 set index 0
 foreach name $west_controls {
   incr index
-  put_pin $name west [expr {$index % 2 ? "M4" : "M6"}] [expr {$control_top - $index * $control_step}]
+  set layer_name [expr {$index % 2 ? "M4" : "M6"}]
+  if {$name eq "core_clk"} { set layer_name M6 }
+  put_pin $name west $layer_name [expr {$control_top - $index * $control_step}]
 }
 put_pin steer_valid east M4 [expr {$control_top - $control_height / 2}]
 
@@ -147,7 +150,9 @@ set south_start [expr {0.68 * $die_width}]
 set south_step [expr {(0.95 * $die_width - $south_start) / [llength $south_pins]}]
 set index 0
 foreach name $south_pins {
-  put_pin $name south [expr {$index % 2 ? "M7" : "M5"}] [expr {$south_start + ($index + 0.5) * $south_step}]
+  set layer_name [expr {$index % 2 ? "M7" : "M5"}]
+  if {$name eq "ring_clk"} { set layer_name M7 }
+  put_pin $name south $layer_name [expr {$south_start + ($index + 0.5) * $south_step}]
   incr index
 }
 

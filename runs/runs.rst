@@ -38,3 +38,33 @@ rest on the typical-only SRAM and register-file views are estimates.
      - n/a
      - 10,302 design area, 49%
      - `place-1 <place-1.rst>`_
+   * - place-2
+     - 22a2cc2, LFST_ENTRIES 112
+     - detailed placement
+     - +17.3
+     - 0
+     - -9.8 (ideal clocks, no hold repair)
+     - 0.195 at the end of global placement
+     - n/a
+     - 48,719 cells after synthesis
+     - `place-2 <place-2.rst>`_
+   * - cts-1
+     - 22a2cc2
+     - clock tree and repair
+     - +6.9
+     - 0
+     - +38.1 (SS), +18.7 (FF)
+     - n/a
+     - n/a
+     - 7,626 cell area, 54%
+     - `cts-1 <cts-1.rst>`_
+   * - grt-1
+     - 22a2cc2
+     - global route
+     - +0.5
+     - 0
+     - +47.2 (SS), +19.9 (FF)
+     - 0
+     - n/a
+     - 7,662 cell area
+     - `cts-1 <cts-1.rst>`_

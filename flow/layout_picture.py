@@ -1,0 +1,109 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import subprocess
+import sys
+import tempfile
+
+import klayout.db as db
+import klayout.lay as lay
+
+# Cells, macros and clock cells of a placed database, one box a line.
+BOXES_TCL = r"""
+read_db $::env(PICTURE_ODB)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+puts "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  set name [$master getName]
+  if {[$master isBlock]} {
+    set kind macro
+  } elseif {[string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} {
+    continue
+  } elseif {[string match clkbuf* [$inst getName]] || [string match ICG* $name]} {
+    set kind clock
+  } elseif {[string match SDF* $name]} {
+    set kind flop
+  } else {
+    set kind logic
+  }
+  puts "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+"""
+
+COLOURS = {"logic": 0x6f8fbf, "flop": 0x3fae5a, "clock": 0xe0402a, "macro": 0x9a9a9a, "die": 0x303030}
+
+
+def placement_layout(odb):
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
+        script.write(BOXES_TCL)
+    try:
+        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", script.name],
+                                capture_output=True, text=True, timeout=900,
+                                env=dict(os.environ, PICTURE_ODB=odb))
+    finally:
+        os.unlink(script.name)
+    if result.returncode != 0:
+        sys.exit(f"openroad could not read {odb}:\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("placement")
+    layers = {kind: layout.layer(index, 0) for index, kind in enumerate(COLOURS, start=1)}
+    for line in result.stdout.splitlines():
+        words = line.split()
+        if len(words) == 5 and words[0] in layers:
+            box = db.Box(*[int(v) for v in words[1:5]])
+            if words[0] == "die":
+                top.shapes(layers["die"]).insert(db.Path([box.p1, db.Point(box.left, box.top), box.p2,
+                                                          db.Point(box.right, box.bottom), box.p1], 200))
+            else:
+                top.shapes(layers[words[0]]).insert(box)
+    return layout, layers
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--gds", help="routed layout to draw with all its layers")
+    source.add_argument("--odb", help="placed database to draw as cell boxes")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--width", type=int, default=900)
+    args = parser.parse_args()
+
+    view = lay.LayoutView()
+    if args.gds:
+        if not os.path.exists(args.gds):
+            sys.exit(f"missing {args.gds}")
+        view.load_layout(args.gds, True)
+        view.max_hier()
+    else:
+        if not os.path.exists(args.odb):
+            sys.exit(f"missing {args.odb}")
+        layout, layers = placement_layout(args.odb)
+        view.show_layout(layout, True)
+        view.clear_layers()
+        for kind, index in layers.items():
+            properties = lay.LayerProperties()
+            properties.source = f"{layout.get_info(index).layer}/0"
+            properties.fill_color = COLOURS[kind]
+            properties.frame_color = COLOURS[kind]
+            properties.dither_pattern = 0
+            view.insert_layer(view.end_layers(), properties)
+        view.max_hier()
+
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    view.zoom_fit()
+    box = view.box()
+    height = int(args.width * box.height() / max(box.width(), 1e-9))
+    view.save_image(args.out, args.width, height)
+    if not os.path.exists(args.out) or os.path.getsize(args.out) == 0:
+        sys.exit(f"no picture written to {args.out}")
+    print(f"{args.out}: {os.path.getsize(args.out) // 1024} KB")
+
+
+if __name__ == "__main__":
+    main()
