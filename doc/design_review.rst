@@ -169,8 +169,11 @@ Second review
        before the squash, and the clusters to return one credit for every
        micro-op sent, discarded and flushed ones included, with any excess
        over seven carried into later cycles. The unit is unchanged.
-     - run ``squash_refetch`` (clusters discard the flushed groups and return
-       their credits at up to seven a cycle), run ``workload`` (planned)
+     - run ``squash_refetch``: a squash flushes 53 queued entries of one
+       cluster in one cycle and discards 40 micro-ops leaving the unit, the
+       clusters return every credit at up to seven a cycle, all counts come
+       back to 64 and the next 30 groups are taken in 31 cycles (passes; a
+       cluster that drops the excess fails it)
    * - S2
      - All counts are 16. Group A sends one micro-op to each cluster and
        group B, still seeing 16, sends eight to cluster 0. Group C sees 15

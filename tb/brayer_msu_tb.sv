@@ -172,6 +172,17 @@ module brayer_msu_tb;
   int           return_quota [8];
   bit           expect_closed = 0;
   longint       arrivals [8][$];
+  bit [8:0]     arrival_tag [8][$];
+  int           owed [8];             // credits of flushed and discarded micro-ops not yet returned
+
+  // squashes taken by the reorder buffer
+  bit           rob_squash_enable = 0;
+  longint       rob_squashes = 0;
+  longint       discard_until = -1;   // last arrival edge of a group dispatched before the squash
+  bit [8:0]     discard_from;
+  bit [8:0]     discard_span;
+  int           discarded = 0;
+  int           flushed_most = 0;     // most entries flushed by one cluster at one squash
 
   int           report_rate = 0;      // reports per thousand cycles
   int           misforward_percent = 15;
@@ -359,10 +370,16 @@ module brayer_msu_tb;
         uop = steer_uop[80*i +: 80];
         if (!uop[0]) continue;
         cluster = int'(uop[66:64]);
-        arrivals[cluster].push_back(core_cycle);
-        if (arrivals[cluster].size() > CLUSTER_CREDITS)
-          fail($sformatf("cluster %0d overrun: %0d micro-ops in a %0d-entry issue queue", cluster,
-                         arrivals[cluster].size(), CLUSTER_CREDITS));
+        if (core_cycle <= discard_until && 9'(uop[11:3] - discard_from) < discard_span) begin
+          owed[cluster]++;
+          discarded++;
+        end else begin
+          arrivals[cluster].push_back(core_cycle);
+          arrival_tag[cluster].push_back(uop[11:3]);
+          if (arrivals[cluster].size() > CLUSTER_CREDITS)
+            fail($sformatf("cluster %0d overrun: %0d micro-ops in a %0d-entry issue queue", cluster,
+                           arrivals[cluster].size(), CLUSTER_CREDITS));
+        end
         steered_uop[uop[11:3]] = uop;
         steered_cycle[uop[11:3]] = core_cycle;
         if (uop[2:1] == 2'd1) begin
@@ -381,8 +398,59 @@ module brayer_msu_tb;
     if (squash_valid) begin
       squash_cycle.push_back(core_cycle);
       squash_seen.push_back(squash_tag);
+      if (rob_squash_enable) rob_squash(squash_tag);
     end
   endtask
+
+  // The request is taken at the next edge. Rename withdraws its offer and restarts at the tag, so
+  // every group dispatched before the squash has already been accepted.
+  function automatic void rob_squash(bit [8:0] tag);
+    bit [8:0] span;
+    span = next_tag - tag;
+    if (9'(tag - rob_head) >= 9'(next_tag - rob_head)) return;
+    rob_squashes++;
+
+    // clusters flush at once
+    for (int c = 0; c < 8; c++) begin
+      longint   kept_cycle [$];
+      bit [8:0] kept_tag [$];
+      int       flushed;
+      flushed = 0;
+      foreach (arrivals[c][i])
+        if (9'(arrival_tag[c][i] - tag) < span) begin
+          flushed++;
+        end else begin
+          kept_cycle.push_back(arrivals[c][i]);
+          kept_tag.push_back(arrival_tag[c][i]);
+        end
+      arrivals[c] = kept_cycle;
+      arrival_tag[c] = kept_tag;
+      owed[c] += flushed;
+      if (flushed > flushed_most) flushed_most = flushed;
+    end
+
+    // receivers discard the groups still in the unit
+    discard_until = core_cycle + 5;
+    discard_from = tag;
+    discard_span = span;
+
+    // rename refetches
+    next_tag = tag;
+    directed_groups.delete();
+    offer_valid = 0;
+  endfunction
+
+  function automatic void issue_oldest(int c);
+    void'(arrivals[c].pop_front());
+    void'(arrival_tag[c].pop_front());
+  endfunction
+
+  function automatic int held_credits();
+    int total;
+    total = 0;
+    for (int c = 0; c < 8; c++) total += arrivals[c].size() + owed[c];
+    return total;
+  endfunction
 
   task automatic drive_core();
     bit [8:0] distance;
@@ -390,7 +458,12 @@ module brayer_msu_tb;
     // reset
     core_rst_n = !core_reset_request;
     if (core_reset_request) begin
-      for (int c = 0; c < 8; c++) arrivals[c].delete();
+      for (int c = 0; c < 8; c++) begin
+        arrivals[c].delete();
+        arrival_tag[c].delete();
+        owed[c] = 0;
+      end
+      discard_until = -1;
       expect_edge.delete();
       expect_group.delete();
     end
@@ -474,20 +547,24 @@ module brayer_msu_tb;
           int freed;
           freed = 0;
           case (return_mode)
-            RETURN_NORMAL:
+            RETURN_NORMAL: begin
+              // owed credits first, the excess over seven carried
+              freed = owed[c] < 7 ? owed[c] : 7;
+              owed[c] -= freed;
               while (freed < 7 && arrivals[c].size() > 0 && arrivals[c][0] + return_delay[c] <= core_cycle) begin
-                void'(arrivals[c].pop_front());
+                issue_oldest(c);
                 freed++;
               end
+            end
             RETURN_DRIP:
               if (arrivals[c].size() > 0 && core_cycle % drip_period == 0) begin
-                void'(arrivals[c].pop_front());
+                issue_oldest(c);
                 freed++;
               end
             RETURN_EXCESS: freed = 7;
             RETURN_QUOTA:
               while (freed < 7 && return_quota[c] > 0 && arrivals[c].size() > 0) begin
-                void'(arrivals[c].pop_front());
+                issue_oldest(c);
                 return_quota[c]--;
                 freed++;
               end
@@ -1401,6 +1478,123 @@ module brayer_msu_tb;
     gen_mode = GEN_RANDOM;
     report_rate = 100;
     cycles(400);
+    quiesce();
+
+    squash_in_flight();
+  endtask
+
+  // waits until every cluster has returned every credit and the last return has reached the count
+  task automatic drain_clusters();
+    int guard;
+    guard = 0;
+    while (expect_edge.size() > 0 || held_credits() > 0 || !training_idle()) begin
+      @(posedge core_clk);
+      guard++;
+      if (guard > 3000) fail("bench: clusters did not drain");
+    end
+    cycles(3);
+  endtask
+
+  task automatic expect_credits(string when);
+    string short;
+    short = "";
+    foreach (candidates[i])
+      for (int c = 0; c < 8; c++)
+        if (candidates[i].s.count[c] != CLUSTER_CREDITS)
+          short = {short, $sformatf(" cluster %0d %0d", c, candidates[i].s.count[c])};
+    if (short != "") fail($sformatf("credit counts %s, expected %0d:%s", when, CLUSTER_CREDITS, short));
+  endtask
+
+  // groups with one micro-op for every cluster
+  function automatic void spread_groups(int count);
+    bit [63:0] uops [8];
+    repeat (count) begin
+      for (int i = 0; i < 8; i++) uops[i] = make_uop(2'd0, take_tag(), 7'd0, 3'(i), 14'h0640);
+      directed_groups.push_back(group_of(uops));
+    end
+  endfunction
+
+  // SQUASH WITH GROUPS IN FLIGHT
+  // Cluster 5 fills to its 64 entries while nothing is returned, and a load of the second group is
+  // reported. At the squash the cluster holds 53 micro-ops from the load on, and five groups are still
+  // in the unit.
+  task automatic squash_in_flight();
+    bit [63:0] uops [8];
+    bit [79:0] uop;
+    bit [8:0]  base;
+    bit [8:0]  load_tag;
+    bit [6:0]  slot;
+    longint    now;
+    longint    start;
+    longint    target;
+    int        guard;
+
+    drain_clusters();
+    expect_credits("before the squash");
+
+    // one stream, every micro-op hinted to cluster 5
+    base = next_tag;
+    rob_mode = ROB_FIXED;
+    rob_fixed = base - 9'd4;
+    for (int c = 0; c < 8; c++) return_delay[c] = 1000;
+    rob_squash_enable = 1;
+    flushed_most = 0;
+    discarded = 0;
+    now = core_cycle;
+    for (int group = 0; group < 20; group++) begin
+      for (int i = 0; i < 8; i++) begin
+        bit [8:0] tag;
+        tag = take_tag();
+        if (group == 1 && i == 3) begin
+          load_tag = tag;
+          slot = take_load_slot();
+          uops[i] = make_uop(2'd1, tag, slot, 3'd5, 14'h1A40);
+        end else begin
+          uops[i] = make_uop(2'd0, tag, 7'd0, 3'd5, 14'h0600);
+        end
+      end
+      directed_groups.push_back(group_of(uops));
+    end
+
+    // reported once the fifth group has left
+    steered(base + 9'd39, now, uop);
+    report(5, make_report(2'd1, slot, load_tag, 14'h1A41));
+    guard = 0;
+    while (rob_squashes == 0) begin
+      @(posedge core_clk);
+      guard++;
+      if (guard > 40) fail("squash request for the reported load missing");
+    end
+    if (squash_seen[squash_seen.size() - 1] != load_tag) fail("squash request names another tag");
+    if (flushed_most < 20)
+      fail($sformatf("bench: %0d entries flushed by one cluster, 20 or more expected", flushed_most));
+
+    // refetch at once, then every credit home
+    for (int c = 0; c < 8; c++) return_delay[c] = 4;
+    spread_groups(16);
+    drain_clusters();
+    if (discarded < 16) fail($sformatf("bench: %0d micro-ops discarded, two groups or more expected", discarded));
+    $display("squash from %03h: %0d entries flushed by one cluster, %0d micro-ops discarded", load_tag,
+             flushed_most, discarded);
+    expect_credits("after the squash");
+
+    // Every group puts one micro-op in each cluster. A credit leaves the count at edge a+4 and is back
+    // at a+11, so at most seven are out, and with the group in takes_q the gate sees 56 or more in
+    // every cluster. That is above the 40 it needs with three groups ahead, so each group is taken at
+    // the edge after it is offered: 30 groups in 30 edges, and one cycle more until the first offer.
+    rob_fixed = next_tag - 9'd4;
+    start = core_cycle;
+    target = directed_accepted + 30;
+    spread_groups(30);
+    while (directed_accepted < target) begin
+      @(posedge core_clk);
+      if (core_cycle - start > 31)
+        fail($sformatf("dispatch below full rate after the squash: %0d of 30 groups in %0d cycles",
+                       30 - (target - directed_accepted), core_cycle - start));
+    end
+
+    rob_squash_enable = 0;
+    rob_mode = ROB_FOLLOW;
     quiesce();
   endtask
 
