@@ -35,7 +35,7 @@ ci:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) place-gp
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early build/flow/results/3_3_place_gp.odb
-	python3 checks/check_floorplan.py --placed build/flow/results/3_3_place_gp.odb
+	python3 checks/check_floorplan.py --placed build/flow/results/3_3_place_gp.odb --global-placement
 
 # OWN CHECKS
 # Icarus does not take the RTL's indexed packed arrays, so the four-state run

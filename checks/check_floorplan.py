@@ -180,6 +180,8 @@ def main():
     parser.add_argument("--floorplan", help="floorplan database (default RESULTS/2_floorplan.odb)")
     parser.add_argument("--placed", help="placed database (default RESULTS/3_place.odb)")
     parser.add_argument("--config", default=os.path.join(ROOT, "flow/config.mk"))
+    parser.add_argument("--global-placement", action="store_true",
+                        help="the placed database is from global placement, before legalization")
     args = parser.parse_args()
     floorplan_odb = args.floorplan or os.path.join(args.results, "2_floorplan.odb")
     placed_odb = args.placed or os.path.join(args.results, "3_place.odb")
@@ -237,6 +239,11 @@ def main():
         covered = any(b[0] <= max(halo[0], core[0]) + 0.01 and b[1] <= max(halo[1], core[1]) + 0.01 and
                       b[2] >= min(halo[2], core[2]) - 0.01 and b[3] >= min(halo[3], core[3]) - 0.01 for b in hard)
         check(covered, f"{name} has a keep-out of at least 1 um")
+        # Global placement leaves cells unlegalized across the keep-outs, so
+        # their content is judged only on a legal placement.
+        if args.global_placement:
+            print(f"skip  {name} halo content, judged after legalization")
+            continue
         intruders = sum(1 for cell in placed_cells if overlaps(cell, halo))
         check(intruders == 0, f"{name} halo holds {intruders} standard cells")
 
