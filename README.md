@@ -10,36 +10,41 @@ is one flat level, `brayer_msu`, in the ASAP7 kit at 800 MHz, with twelve
 macros: eight `fakeram7_256x32` (store-set ID table and slice predictor, four
 copies each) and four `fakeregfile_32x46` (in-flight load table).
 
-<img src="runs/place-1.png" width="240" alt="placed brayer_msu">
+<img src="runs/cts-1.png" width="240" alt="brayer_msu after the clock tree">
 
-*Placement of run place-1 (macros along the north and south edges, in-flight
-load table in the north-east).*
+*After the clock tree (run cts-1), cells coloured by threshold voltage: SRAM
+pairs along the north and south edges, in-flight load table in the north-east.*
 
 ## Status
 
-Not signed off. The RTL, testbench, constraints and flow through placement are
-in place; the clock tree, routing and the whole sign-off run are open.
-RTL freeze is not declared.
+Not signed off. The RTL, the testbench, the protocol models, the constraints
+and the flow through global route are in place and the figures below come
+from them. Detailed routing, the GDS and the whole `signoff` run are open.
+RTL freeze is not declared. Figures at commit 778126d unless the table says
+otherwise.
 
-| target (from the specification) | measured | run | commit |
-|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, placed | WNS +38.4 ps, TNS 0 (ideal clocks) | place-1 | before a1118f0 |
-| hold at SS and FF | not measured after a clock tree | open | |
-| latency west input register to east output register, at most 6 cycles | 5 cycles, asserted on every group by the bench | bench | a1118f0 |
-| throughput, one group a cycle less two input cycles per update | 2400 cycles, 2042 groups, 179 updates: slack 0 (goal at least 0) | bench workload | a1118f0 |
-| about 48,000 cells (ceiling 96,000) | 48,671 at `LFST_ENTRIES` 112 | synth-1 | a1118f0 |
-| starting utilization 48%, aspect 1.5 | 48.1%, core 118.854 x 178.200 um | place-1 | before a1118f0 |
-| skew within core_clk under 80 ps | open | | |
-| SLVT at most 25% of cells | 13.8% after placement | place-1 | before a1118f0 |
-| static IR drop under 3% per rail | open | | |
-| reserved M6/M7 tracks, clock trunk layers, padding through routing | applied at placement; routing open | place-1 | |
+| target (from the specification) | measured | run |
+|---|---|---|
+| setup at SS, 0.63 V, 100 C, 5% OCV | +0.5 ps at global route, +6.9 ps after the clock tree (estimated wires) | grt-1, cts-1 |
+| hold at SS and at FF | +47.2 ps (SS), +19.9 ps (FF) at global route | grt-1 |
+| latency west input register to east output register, at most 6 cycles | 5 cycles, asserted on every group | bench |
+| one group a cycle, less two input cycles per training update | 2,400 cycles, 2,042 groups, 179 updates: input slack 0 (goal at least 0) | bench workload |
+| about 48,000 cells, 64 to 128 last-store entries | 48,719 cells at `LFST_ENTRIES` 112 | place-2 |
+| outline 1.5 times as tall as wide at 48% | core 116.802 x 175.230 um at 48.0% | place-2 |
+| skew within core_clk under 80 ps | 38.9 ps spread of register and macro clock arrivals (SS, estimated wires) | cts-1 |
+| SLVT at most 25% of cells | 10.0% | grt-1 |
+| static IR drop under 3% per rail | not measured | open |
+| no block wire on reserved tracks, clock trunk on M6 and M7, padding through routing | padding held after the tree; the routed checks wait for detailed routing | cts-1, open |
+| testbench coverage and mutants | 100% of lines and branches; mutants 29 of 30 and 20 of 20 | bench (778126d) |
 
-Figures that rest on the typical-only SRAM and register-file views are
+Runs cts-1 and grt-1 used the north-edge macro placement of place-2, which
+stood 0.042 um past the core edge; the flow now places those macros inside
+it. Figures that rest on the typical-only SRAM and register-file views are
 estimates. Every run is recorded in [runs/runs.rst](runs/runs.rst).
 
 ## Tools
 
-The build needs the tools of the `chip` machine image: OpenROAD and
+The build needs these installed tools: OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
 Icarus Verilog, KLayout, the ASAP7 kit in `$PDK_ROOT`, and `signoff`, the
 sign-off command that judges the design (`signoff help`). Only a `SIGNOFF PASS`
@@ -52,10 +57,13 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the bench and the mutants on the RTL under `signoff`, the flow through
-global placement, `signoff run --early` on the placed database and the
+It runs the bench, coverage and mutants on the RTL under `signoff`, the flow
+through global placement, `signoff run --early` on the placed database and the
 floorplan and scan check. Other targets: `make bench`, `make mutants`,
-`make synth`, `make floorplan`, `make place`, `make model`.
+`make model` (Murphi, outside CI), `make xprop` (four-state reset check),
+and the flow stages in `flow/flow.mk` (`synth`, `floorplan`, `place`, `cts`,
+`grt`, `route`, `final`, `layout-checks`, `scan-shift` through the top
+Makefile).
 
 `build/` holds every result and is never committed.
 
