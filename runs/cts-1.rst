@@ -67,3 +67,31 @@ and M7 and extracted parasitics, has not been measured yet. The own layout
 check (``checks/check_layout.py``) passed skew (38.9 ps), SLVT share and
 padding on the cts-1 database; its reserved-track and clock-layer checks need
 a routed database.
+
+Logic checks on the global-routed netlist
+-----------------------------------------
+
+Before detailed routing we ran ``signoff`` on the grt-1 database with a
+configuration of our own that names it in place of the final database
+(``--only size,structure,crossings,gatesim``). This is not a sign-off run,
+because the final netlist will differ by the detailed router's repairs, but the
+logic does not change after this stage::
+
+    PASS  size         2 of 2 items passed, 42 s
+    PASS  structure    6 of 6 items passed, 46 s
+    PASS  crossings    5 of 5 items passed, 93 s
+    PASS  gatesim      20 of 20 items passed, 210 s
+    figures: synth_cells=48707
+
+Every bench run passes on the synthesized netlist and on the grt-1 netlist,
+from three random starts and from all ones.
+
+Detailed routing
+----------------
+
+Detailed routing of this database was started twice. The first attempt was
+stopped in its first pass (90% done, 12,860 open violations after 33 minutes)
+to change the route hook. The second ran its first pass in about 35 minutes
+and its second pass had 16,452 violations left at 30% after 16 minutes, so it
+could not finish within this work session. No routed database, DRC count or
+GDS exists yet.
