@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= 8
 .PHONY: help lint bench mutants early signoff ci check-floorplan
 
 help:
-	@echo "targets: model lint bench mutants synth floorplan place cts route final views early check-floorplan signoff ci"
+	@echo "targets: model lint bench mutants synth floorplan place cts grt route final layout xprop scan-shift layout-checks signoff ci"
 
 # FUNCTION
 lint:
@@ -46,3 +46,15 @@ xprop:
 
 scan-shift:
 	checks/scan_shift.sh build/flow/results/6_final.odb
+
+# SIGN-OFF
+# The whole flow from a clean checkout to GDS, then the signoff command and the
+# project's own checks. It takes hours and runs outside CI.
+.PHONY: layout signoff
+layout:
+	$(MAKE) synth floorplan place cts grt route final
+
+signoff: layout
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+	python3 checks/check_floorplan.py
+	$(MAKE) layout-checks layout-check-cases scan-shift xprop
