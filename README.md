@@ -65,7 +65,9 @@ floorplan and scan check. Other targets: `make bench`, `make mutants`,
 `make model` (Murphi, outside CI), `make xprop` (four-state reset check),
 and the flow stages in `flow/flow.mk` (`synth`, `floorplan`, `place`, `cts`,
 `grt`, `route`, `final`, `layout-checks`, `scan-shift` through the top
-Makefile).
+Makefile). `make signoff` rebuilds everything from a clean checkout to GDS and
+runs `signoff` and the project's own checks; it takes hours and runs outside
+CI.
 
 `build/` holds every result and is never committed.
 
