@@ -95,3 +95,20 @@ to change the route hook. The second ran its first pass in about 35 minutes
 and its second pass had 16,452 violations left at 30% after 16 minutes, so it
 could not finish within this work session. No routed database, DRC count or
 GDS exists yet.
+
+The first pass left 21,382 violations, nearly all on M2 and M3::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    EOL                  0   1474      0    276      0     71      0      6      0      5      0      0
+    Metal Spacing       85    562      0   1167      0    104      0     37      0     87      0     72
+    Recheck             24   2687      0   1604      0    397      0     69      0      3      0      1
+    Short                0   1863     68    508     10     70      1      9      0     26      0     11
+    eolKeepOut           0   8604      0    923      0    296      0     27      0     16      0      0
+
+Global route had M2 at 39% and M3 at 48% of their capacity, and M4 to M7 at
+2 to 23%, so the low layers carry most of the wire while the global router
+sees room. The 7,200 hold buffers sit among the flops they serve, which
+raises the local pin density. For the next run we will raise the global
+router's capacity adjustment on M2 and M3 so that more wiring goes to M4 and
+M5, and judge the change at global route before starting detailed routing
+again.
