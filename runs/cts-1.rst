@@ -73,7 +73,7 @@ Logic checks on the global-routed netlist
 
 Before detailed routing we ran ``signoff`` on the grt-1 database with a
 configuration of our own that names it in place of the final database
-(``--only size,structure,crossings,gatesim``). This is not a sign-off run,
+(``--only size,structure,crossings,gatesim`` and then ``--only equiv`` and ``--only rtl``). This is not a sign-off run,
 because the final netlist will differ by the detailed router's repairs, but the
 logic does not change after this stage::
 
@@ -82,6 +82,9 @@ logic does not change after this stage::
     PASS  crossings    5 of 5 items passed, 93 s
     PASS  gatesim      20 of 20 items passed, 210 s
     figures: synth_cells=48707
+    PASS  equiv        6 of 6 items passed, 55 s
+            note: compared only with scan_en = 0
+    PASS  rtl          6 of 6 items passed, 175 s
 
 Every bench run passes on the synthesized netlist and on the grt-1 netlist,
 from three random starts and from all ones.

@@ -37,7 +37,7 @@ otherwise.
 | static IR drop under 3% per rail | not measured | open |
 | no block wire on reserved tracks, clock trunk on M6 and M7, padding through routing | padding held after the tree; the routed checks wait for detailed routing | cts-1, open |
 | testbench coverage and mutants | 100% of lines and branches; mutants 29 of 30 and 20 of 20 | bench (778126d) |
-| bench on gates, clock-domain crossings, netlist structure | all pass on the synthesized and the global-routed netlists (not yet on a final one) | grt-1 |
+| bench on gates, equivalence to the synthesized netlist and to the RTL, clock-domain crossings, netlist structure | all pass on the synthesized and the global-routed netlists (not yet on a final one) | grt-1 |
 
 Runs cts-1 and grt-1 used the north-edge macro placement of place-2, which
 stood 0.042 um past the core edge; the flow now places those macros inside
