@@ -9,7 +9,10 @@
 set congestion $::env(REPORTS_DIR)/congestion_clock_trunk.rpt
 file delete $congestion
 set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.2
+set_global_routing_layer_adjustment M5-M7 0.15
 global_route -allow_congestion -congestion_iterations 3 -verbose -congestion_report_file $congestion
 if {[file exists $congestion] && [file size $congestion] > 0} {
   utl::error FLW 984 "Overflow after the clock trunk was moved to M6 and M7, see $congestion"
