@@ -68,3 +68,13 @@ rest on the typical-only SRAM and register-file views are estimates.
      - n/a
      - 7,662 cell area
      - `cts-1 <cts-1.rst>`_
+   * - grt-2
+     - 6a8e580
+     - global route (repair not finished)
+     - +1.3 (after the tree)
+     - 0
+     - +41.9 (SS), +19.7 (FF) after the tree
+     - 0
+     - n/a
+     - 7,610 cell area after the tree
+     - `grt-2 <grt-2.rst>`_

@@ -40,8 +40,11 @@ otherwise.
 | bench on gates, equivalence to the synthesized netlist and to the RTL, clock-domain crossings, netlist structure | all pass on the synthesized and the global-routed netlists (not yet on a final one) | grt-1 |
 
 Runs cts-1 and grt-1 used the north-edge macro placement of place-2, which
-stood 0.042 um past the core edge; the flow now places those macros inside
-it. Figures that rest on the typical-only SRAM and register-file views are
+stood 0.042 um past the core edge. The latest run (place-3, cts-2, grt-2)
+places those macros inside the core, passes all 69 floorplan checks, and
+gives the global router less of M2 and M3; it reached +1.3 ps of setup after
+the clock tree and a global route with no overflow, and its detailed route
+is the next step. Figures that rest on the typical-only SRAM and register-file views are
 estimates. Every run is recorded in [runs/runs.rst](runs/runs.rst).
 
 ## Tools
