@@ -34,8 +34,13 @@ The clock tree stage (cts-2), in ps::
     4_cts: cells 56456  cell area 7609.8 um2  slvt 5632 (10.0%)
 
 Setup after the tree is +1.3 ps at the slow corner (+6.9 ps in cts-1), still
-on the cycle-3 loop, so the margin stays thin. Timing repair after global
-route and the detailed route of this database had not finished when the work
-session ended. Whether the new adjustments lower the detailed router's
-violation count is therefore not known yet; detailed routing is the next step
-(``make -f flow/flow.mk route`` from the grt-2 database).
+on the cycle-3 loop. After global route and its repair::
+
+    5_1_grt: slow   setup wns      5.5 tns        0.0  hold wns     38.7 tns        0.0
+    5_1_grt: fast   setup wns    347.8 tns        0.0  hold wns     19.2 tns        0.0
+    5_1_grt: cells 56730  cell area 7629.8 um2  slvt 5641 (9.9%)
+
+That is +5.5 ps of setup against +0.5 ps in grt-1, so moving wire off M2 and
+M3 cost no timing. Whether it lowers the detailed router's violation count is
+not known yet: detailed routing of this database is the next step
+(``make -f flow/flow.mk route``).

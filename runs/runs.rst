@@ -70,11 +70,11 @@ rest on the typical-only SRAM and register-file views are estimates.
      - `cts-1 <cts-1.rst>`_
    * - grt-2
      - 6a8e580
-     - global route (repair not finished)
-     - +1.3 (after the tree)
+     - global route
+     - +5.5
      - 0
-     - +41.9 (SS), +19.7 (FF) after the tree
+     - +38.7 (SS), +19.2 (FF)
      - 0
      - n/a
-     - 7,610 cell area after the tree
+     - 7,630 cell area, 56,730 cells
      - `grt-2 <grt-2.rst>`_

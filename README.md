@@ -26,14 +26,14 @@ otherwise.
 
 | target (from the specification) | measured | run |
 |---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV | +0.5 ps at global route, +6.9 ps after the clock tree (estimated wires) | grt-1, cts-1 |
-| hold at SS and at FF | +47.2 ps (SS), +19.9 ps (FF) at global route | grt-1 |
+| setup at SS, 0.63 V, 100 C, 5% OCV | +5.5 ps at global route (estimated wires) | grt-2 |
+| hold at SS and at FF | +38.7 ps (SS), +19.2 ps (FF) at global route | grt-2 |
 | latency west input register to east output register, at most 6 cycles | 5 cycles, asserted on every group | bench |
 | one group a cycle, less two input cycles per training update | 2,400 cycles, 2,042 groups, 179 updates: input slack 0 (goal at least 0) | bench workload |
 | about 48,000 cells, 64 to 128 last-store entries | 48,719 cells at `LFST_ENTRIES` 112 | place-2 |
 | outline 1.5 times as tall as wide at 48% | core 116.802 x 175.230 um at 48.0% | place-2 |
 | skew within core_clk under 80 ps | 38.9 ps spread of register and macro clock arrivals (SS, estimated wires) | cts-1 |
-| SLVT at most 25% of cells | 10.0% | grt-1 |
+| SLVT at most 25% of cells | 9.9% | grt-2 |
 | static IR drop under 3% per rail | not measured | open |
 | no block wire on reserved tracks, clock trunk on M6 and M7, padding through routing | padding held after the tree; the routed checks wait for detailed routing | cts-1, open |
 | testbench coverage and mutants | 100% of lines and branches; mutants 29 of 30 and 20 of 20 | bench (778126d) |
@@ -42,9 +42,8 @@ otherwise.
 Runs cts-1 and grt-1 used the north-edge macro placement of place-2, which
 stood 0.042 um past the core edge. The latest run (place-3, cts-2, grt-2)
 places those macros inside the core, passes all 69 floorplan checks, and
-gives the global router less of M2 and M3; it reached +1.3 ps of setup after
-the clock tree and a global route with no overflow, and its detailed route
-is the next step. Figures that rest on the typical-only SRAM and register-file views are
+gives the global router less of M2 and M3; its global route has no
+overflow and +5.5 ps of setup, and its detailed route is the next step. Figures that rest on the typical-only SRAM and register-file views are
 estimates. Every run is recorded in [runs/runs.rst](runs/runs.rst).
 
 ## Tools
