@@ -126,3 +126,11 @@ macro_mw.fakeregfile_32x46 = 0.5
 figure = "workload_input_slack"
 value = "bench_workload_groups + 2 * bench_workload_updates - bench_workload_cycles"
 min = 0
+
+# OUTLINE: FIXED AT RTL FREEZE
+# Die 118.962 x 177.390 um (core 116.802 x 175.230 um), 48% starting
+# utilization at an aspect ratio of 1.5.
+[[goal]]
+figure = "die_area_um2"
+min = 21100
+max = 21105
