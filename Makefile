@@ -21,6 +21,13 @@ bench:
 mutants:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants
 
+# The sign-off run mutates only the flattened top, where the clear timer's
+# count stop shows only after 2^24 cycles, so its unit bench is run against
+# that mutant here.
+.PHONY: timer-mutant-case
+timer-mutant-case:
+	tests/cases/clear_timer_mutant.sh
+
 include model/model.mk
 include flow/flow.mk
 
@@ -33,6 +40,7 @@ place-gp: $(MSU_FAST_MACRO_LIBS)
 
 ci:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) timer-mutant-case
 	$(MAKE) place-gp
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early build/flow/results/3_3_place_gp.odb
 	python3 checks/check_floorplan.py --placed build/flow/results/3_3_place_gp.odb --global-placement

@@ -53,3 +53,9 @@ scheme = "qualified"
 from = ["u_ring.u_counter_crossing.snapshot"]
 to = ["u_ring.u_counter_crossing.ring_counters"]
 reason = "counter snapshot held while the request is up, captured on the synchronized request"
+
+# CLEAR TIMER BENCH
+[[extra_bench]]
+top = "msu_clear_timer_tb"
+files = ["tb/msu_clear_timer_tb.sv"]
+plusargs = ["+test=intervals", "+test=off"]
