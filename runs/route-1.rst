@@ -61,3 +61,51 @@ Both misses are repaired on the routed database by the ECO stage
 
 What was not checked on this database: drc, power, ir, gatesim, mutants and
 rtl (the sign-off run was stopped), and the own layout checks.
+
+Estimate against the routed layout
+----------------------------------
+
+The same endpoints were timed at the slow corner on the grt-2 database with
+``estimate_parasitics -global_routing`` and on this one with its SPEF, to
+find where the 42 ps went before the next run. Slack change from estimate to
+route, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - total
+     - launch clock
+     - capture clock
+     - data cells
+     - data wires
+   * - worst (ssid_q[8] to g_entry[88].entry_cluster[1])
+     - -42.3
+     - +30.1
+     - -19.9
+     - -4.5
+     - -46.3
+   * - mean of the worst 50
+     - -33.1
+     - +30.6
+     - -21.3
+     - +0.9
+     - -41.7
+
+The clock gave setup back. The routed trunk sits on M6 and M7 while the
+global route had it on M2 to M5, and register latency fell by a median of
+36 ps. The loss is wire delay on three high-fanout nets of placement buffers
+(place7516, place6018 and place7514, fanouts 34, 53 and 20). Their
+capacitance matches the estimate within 7%, but their resistance from driver
+to the critical sink is 30 to 37% higher, from detours of 1.65 to 1.84 times
+the Manhattan distance and about twice the global route's vias. The
+platform's layer RC is not the cause: fitted over 57,562 routed nets, it
+gives 0.99 times the extracted capacitance and 1.08 times the resistance.
+Over the whole design the median change is -1.5 ps, so the error is a spread
+on long high-fanout nets rather than an offset.
+
+Of the 330 endpoints under 50 ps at global route, the largest loss was
+45.5 ps. The next run repairs setup to a 50 ps margin, at which every
+endpoint of this run would have met. At the fast corner the worst hold
+endpoint lost 14 ps, all of it in the data path (a launch flop's output net
+extracted at 4.5 fF against 8.9 fF), so the hold margin is 15 ps.
