@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= 8
 .PHONY: help lint bench mutants early signoff ci check-floorplan
 
 help:
-	@echo "targets: model lint bench mutants synth floorplan place cts grt route final layout xprop scan-shift layout-checks handoff signoff ci"
+	@echo "targets: model lint bench mutants synth floorplan place cts grt route final layout xprop scan-shift layout-checks handoff signoff stage-key-cases ci"
 
 # FUNCTION
 lint:
@@ -32,13 +32,20 @@ include model/model.mk
 include flow/flow.mk
 
 # CONTINUOUS INTEGRATION
-# Bench and mutants on the RTL, then the flow through global placement, held to
-# the constraints (signoff --early) and to the floorplan and scan targets.
-.PHONY: place-gp
-place-gp: $(MSU_FAST_MACRO_LIBS)
-	$(MSU_ORFS) $(MSU_WORK)/results/3_3_place_gp.odb
+# The stage key cases, bench and mutants on the RTL, then the flow through
+# global placement, held to the constraints (signoff --early) and to the
+# floorplan and scan targets.
+.PHONY: place-gp stage-key-cases
+place-gp: floorplan
+	$(MSU_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# A flow stage must keep its key over new file dates, and rerun with every
+# later stage on one changed byte. ORFS is stood in for, so it takes seconds.
+stage-key-cases:
+	tests/cases/stage_keys.sh
 
 ci:
+	$(MAKE) stage-key-cases
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) timer-mutant-case
 	$(MAKE) place-gp

@@ -30,42 +30,9 @@ MSU_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile
 
 MSU_RESULTS = $(MSU_WORK)/results
 
-.PHONY: synth floorplan place cts grt route final flow-clean
-
-synth: $(MSU_FAST_MACRO_LIBS)
-	$(MSU_ORFS) synth
-
-floorplan: $(MSU_FAST_MACRO_LIBS)
-	$(MSU_ORFS) floorplan
-
-place: $(MSU_FAST_MACRO_LIBS)
-	$(MSU_ORFS) place
-
-# From the tree on, each stage starts from the database that the stage before
-# saved, whatever the time stamps of the sources, and the stock metrics (minutes
-# a stage) give way to the own summary of flow/report.tcl.
+# From the tree on, the stock metrics (minutes a stage) give way to the own
+# summary of flow/report.tcl.
 MSU_LATE = $(MSU_ORFS) SKIP_REPORT_METRICS=1
-
-cts: $(MSU_FAST_MACRO_LIBS)
-	test -f $(MSU_RESULTS)/3_place.odb
-	$(MSU_LATE) do-cts
-
-# Global route alone, to judge overflow and timing before detailed routing.
-grt: $(MSU_FAST_MACRO_LIBS)
-	test -f $(MSU_RESULTS)/4_cts.odb
-	$(MSU_LATE) do-5_1_grt
-
-route: $(MSU_FAST_MACRO_LIBS)
-	test -f $(MSU_RESULTS)/5_1_grt.odb
-	$(MSU_LATE) do-5_2_route
-
-# Fill cells, the final report with extracted parasitics, and the GDS.
-final: $(MSU_FAST_MACRO_LIBS)
-	test -f $(MSU_RESULTS)/5_2_route.odb
-	$(MSU_LATE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
-
-flow-clean:
-	rm -rf $(MSU_WORK)
 
 # TIMING ECO
 # Repairs the final database with its own extracted parasitics, keeping every
@@ -80,17 +47,113 @@ MSU_ECO = $(MSU_LATE) \
 	REPORTS_DIR=$(MSU_ECO_WORK)/reports \
 	OBJECTS_DIR=$(MSU_ECO_WORK)/objects
 
-.PHONY: eco
-eco: $(MSU_FAST_MACRO_LIBS)
-	test -f $(MSU_RESULTS)/6_final.odb
-	test -f $(MSU_RESULTS)/6_final.spef
+# STAGE COMMANDS
+# The ORFS do- targets run their steps whatever the time stamps of the
+# sources, and each stage starts from the database that the stage before
+# saved. Whether a stage runs at all is up to its key (below).
+# A setting for one stage alone, such as NUM_CORES=12, goes into its command
+# here and never into a target-specific variable. Every stage check expands
+# the commands of all stages before it, and the run goes through a sub-make,
+# so a target-specific value would key and run the stage inconsistently.
+MSU_RUN_synth     = $(MSU_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+MSU_RUN_floorplan = $(MSU_ORFS) do-floorplan
+MSU_RUN_place     = $(MSU_ORFS) do-place
+MSU_RUN_cts       = $(MSU_LATE) do-cts
+
+# Global route alone, to judge overflow and timing before detailed routing.
+MSU_RUN_grt   = $(MSU_LATE) do-5_1_grt
+# The detailed router takes twelve threads, since nothing else of the flow
+# runs beside it.
+MSU_RUN_route = $(MSU_LATE) NUM_CORES=12 do-5_2_route
+
+# Fill cells, the final report with extracted parasitics, and the GDS.
+MSU_RUN_final = $(MSU_LATE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+MSU_RUN_eco    = $(MSU_ECO) MSU_ECO_SETUP_MARGIN=10 MSU_ECO_HOLD_MARGIN=10 \
+	RUN_SCRIPT=$(MSU_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+MSU_FINISH_eco = $(MSU_ECO) do-6_report do-gds
+
+# STAGE KEYS
+# A stage runs when its key differs from the one stored at its last good run,
+# or when one of its results is missing. The key covers the stage's input
+# files, the files they source, its command line, the tool versions and the
+# key of the stage before. Deleting a key reruns that stage and every later one.
+MSU_KEYS    = $(MSU_WORK)/keys
+MSU_STAGES  = synth floorplan place cts grt route final eco
+MSU_DRY_RUN = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),--dry-run)
+msu_setting = --setting='$(subst ','\'',$(patsubst $(MAKE),make,$(1)))'
+
+# Tool versions are asked once a make session. The top-level make names the
+# session, and the stage checks in its sub-makes reuse the answers.
+ifndef MSU_SESSION
+export MSU_SESSION := $(shell date +%s%N)
+endif
+
+MSU_STAGE_KEY = python3 $(MSU_ROOT)/flow/stage_key.py
+MSU_STAGE_CHAIN = $(MSU_DRY_RUN) --session $(MSU_SESSION) \
+	--keys $(MSU_KEYS) --root $(MSU_ROOT) --work $(MSU_WORK) --orfs $(FLOW_HOME) \
+	--config $(MSU_ROOT)/flow/config.mk --define PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	--stage synth $(call msu_setting,$(MSU_RUN_synth)) \
+	  --tool 'openroad -version' 'yosys -V' \
+	  --input '$(MSU_RTL_DIR)/*.sv' $(MSU_ROOT)/flow/config.mk \
+	    $(FLOW_HOME)/Makefile $(FLOW_HOME)/scripts $(FLOW_HOME)/platforms/asap7/config.mk \
+	  --config-input SDC_FILE ADDITIONAL_LEFS ADDITIONAL_LIBS \
+	  --result $(addprefix $(MSU_RESULTS)/,1_2_yosys.v 1_synth.odb 1_synth.sdc) \
+	--stage floorplan $(call msu_setting,$(MSU_RUN_floorplan)) \
+	  --config-input PRE_FLOORPLAN_TCL POST_FLOORPLAN_TCL MACRO_PLACEMENT_TCL PDN_TCL POST_PDN_TCL \
+	  --result $(addprefix $(MSU_RESULTS)/,2_floorplan.odb 2_floorplan.sdc) \
+	--stage place $(call msu_setting,$(MSU_RUN_place)) \
+	  --config-input POST_GLOBAL_PLACE_TCL PRE_DETAIL_PLACE_TCL PRE_REPAIR_TIMING_POST_PLACE_TCL \
+	  --result $(addprefix $(MSU_RESULTS)/,3_place.odb 3_place.sdc) \
+	--stage cts $(call msu_setting,$(MSU_RUN_cts)) \
+	  --config-input PRE_CTS_TCL POST_CTS_TCL MSU_SDC \
+	  --result $(addprefix $(MSU_RESULTS)/,4_cts.odb 4_cts.sdc) \
+	--stage grt $(call msu_setting,$(MSU_RUN_grt)) \
+	  --config-input PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL \
+	  --result $(addprefix $(MSU_RESULTS)/,5_1_grt.odb 5_1_grt.sdc) \
+	--stage route $(call msu_setting,$(MSU_RUN_route)) \
+	  --config-input PRE_DETAIL_ROUTE_TCL \
+	  --result $(MSU_RESULTS)/5_2_route.odb \
+	--stage final $(call msu_setting,$(MSU_RUN_final)) \
+	  --tool 'klayout -v' \
+	  --config-input PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL \
+	  --result $(addprefix $(MSU_RESULTS)/,6_final.odb 6_final.sdc 6_final.spef 6_final.gds) \
+	--stage eco $(call msu_setting,$(MSU_RUN_eco)) $(call msu_setting,$(MSU_FINISH_eco)) \
+	  --input $(MSU_ROOT)/flow/eco.tcl \
+	  --config-input PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL \
+	  --result $(addprefix $(MSU_ECO_WORK)/results/,6_final.odb 6_final.gds)
+
+# FLOW STAGES
+# Each stage first brings the one before it up to date. The check runs under
+# make -n as well, which then lists the commands of the stages that would run.
+.PHONY: $(MSU_STAGES) $(addprefix run-,$(MSU_STAGES)) flow-clean
+
+floorplan: synth
+place: floorplan
+cts: place
+grt: cts
+route: grt
+final: route
+eco: final
+
+$(MSU_STAGES): $(MSU_FAST_MACRO_LIBS)
+	+@$(MSU_STAGE_KEY) check $@ $(MSU_STAGE_CHAIN) || { test $$? = 3 && $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) run-$@; }
+
+$(addprefix run-,$(filter-out eco,$(MSU_STAGES))): run-%:
+	$(MSU_RUN_$*)
+	mv $(MSU_KEYS)/$*.next $(MSU_KEYS)/$*.key
+
+run-eco:
 	mkdir -p $(MSU_ECO_WORK)/results
 	cp $(MSU_RESULTS)/6_final.odb $(MSU_ECO_WORK)/results/6_eco_start.odb
 	cp $(MSU_RESULTS)/6_final.sdc $(MSU_ECO_WORK)/results/6_eco_start.sdc
 	cp $(MSU_RESULTS)/6_final.spef $(MSU_ECO_WORK)/results/6_eco_start.spef
-	$(MSU_ECO) MSU_ECO_SETUP_MARGIN=10 MSU_ECO_HOLD_MARGIN=10 \
-	  RUN_SCRIPT=$(MSU_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco run
-	$(MSU_ECO) do-6_report do-gds
+	$(MSU_RUN_eco)
+	$(MSU_FINISH_eco)
+	mv $(MSU_KEYS)/eco.next $(MSU_KEYS)/eco.key
+
+flow-clean:
+	rm -rf $(MSU_WORK)
 
 # LAYOUT CHECKS
 # The project's own checks of the routed database: core_clk skew, SLVT share,

@@ -65,16 +65,18 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the bench, coverage and mutants on the RTL under `signoff`, the flow
-through global placement, `signoff run --early` on the placed database and the
-floorplan and scan check. Other targets: `make bench`, `make mutants`,
-`make model` (Murphi, outside CI), `make xprop` (four-state reset check),
-`make scan-shift`, `make layout-checks`, `make handoff` (GDS, LEF, Liberty,
-netlist, SPEF, SDC and pin order in `build/handoff`), and the flow stages in
-`flow/flow.mk` (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
-`final`, `eco`). `make signoff` rebuilds everything from a clean checkout to
-GDS, the timing ECO included, and runs `signoff` and the project's own
-checks; it takes about five hours and runs outside CI.
+It runs the stage key cases, the bench, coverage and mutants on the RTL under
+`signoff`, the flow through global placement, `signoff run --early` on the
+placed database and the floorplan and scan check. Other targets: `make bench`,
+`make mutants`, `make model` (Murphi, outside CI), `make xprop` (four-state
+reset check), `make scan-shift`, `make layout-checks`, `make handoff` (GDS,
+LEF, Liberty, netlist, SPEF, SDC and pin order in `build/handoff`), and the
+flow stages in `flow/flow.mk` (`synth`, `floorplan`, `place`, `cts`, `grt`,
+`route`, `final`, `eco`). A stage reruns only when the content of its inputs
+changes ([doc/plan.rst](doc/plan.rst), Flow stages). `make signoff` rebuilds
+everything from a clean checkout to GDS, the timing ECO included, and runs
+`signoff` and the project's own checks; it takes about five hours and runs
+outside CI.
 
 `build/` holds every result and is never committed.
 
