@@ -320,7 +320,14 @@ to. Skew within ``core_clk`` must stay under 80 ps.
 
 Clock gates use ``ICGx1_ASAP7_75t_R`` behind ``msu_clock_gate``. One gate
 serves each payload stage of the delay line, and one each group of
-last-store entries. Port registers sit beside their pins, so their clock
+last-store entries. A gate with up to 64 registers (133 of the 139 gates)
+drives them itself, so that its output is a leaf net and no short trunk net
+hangs below it. After the tree is built, the buffers below such a gate are
+removed, the gate is sized for its load (``ICGx1`` up to 16 registers, then
+``ICGx2`` to ``ICGx5``), and it moves to the net above its leaf buffer, where
+it takes the place of a leaf buffer. Any latency balance for the branch goes
+ahead of the gate's clock pin. Only the six gates of 512 registers or more
+have a tree below them. Port registers sit beside their pins, so their clock
 arrival stays close to the tree's mean as the sign-off requires of port
 paths.
 
@@ -333,32 +340,67 @@ Power grid
 The standard-cell rails on M1 and M2 are strapped on M5, and a mesh on M8 and
 M9 carries power to the block's supply pins on M9. M6 and M7 carry no straps,
 only the via stacks between M5 and M8, which are placed off the reserved
-tracks. The SRAMs' M4 supply pins are joined by M5 straps over each macro.
-
-Static IR drop must stay under 3% per rail at the typical corner, which is
-21 mV of the 0.7 V supply. The block is one flat level, so the whole 21 mV is
-its own. We share it out as follows.
+tracks. The macros' M4 supply pins are joined by M5 straps over each macro.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+
+   * - layer
+     - width (um)
+     - pitch of a VDD and VSS pair (um)
+   * - M5, core
+     - 0.12
+     - 5.44
+   * - M5, over an SRAM
+     - 0.12
+     - 2.56
+   * - M5, over a register file
+     - 0.12
+     - 0.64
+   * - M8
+     - 1.6
+     - 5.12
+   * - M9
+     - 1.6
+     - 10.88
+
+Every pitch is a whole number of reserved-track steps (0.32 um), so each
+stack lands on the same track between two reserved tracks. A stack is a
+single cut on each of V5, V6 and V7, about 28 ohm, since a wider array would
+reach a reserved M6 track inside the 1.6 um M8 strap. pdngen puts one stack
+in every gap between reserved tracks along a core-grid strap, five to a
+crossing, but only one per crossing in a macro grid, so ``flow/post_pdn.tcl``
+copies the rest. The register files need the dense straps because each draws
+about 7 mA on 6.08 um in the workload, more than an SRAM (5 mA on 8.36 um).
+M8 carries no signals, so its straps cost no routing.
+
+Static IR drop must stay under 3% per rail at the typical corner, which is
+21 mV of the 0.7 V supply. Drops add across levels, so the block's own grid,
+from its M9 pins to the cells, must leave most of that budget to the chip's
+grid above it. We give the block 8 mV, and the chip's grid from its bumps to
+the block's pins the other 13 mV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
 
    * - segment
      - budget (mV)
-   * - M8 and M9 mesh from the supply pins
-     - 5
-   * - via stacks from M8 to M5
-     - 3
-   * - M5 straps
-     - 5
-   * - M1 and M2 rails and their vias
+     - estimate (mV)
+   * - chip grid, bumps to the block's M9 pins
+     - 13
+     - not in this block
+   * - block grid, M9 pins to the worst cell or macro pin
      - 8
+     - 7.5 VDD, 5.8 VSS
    * - total per rail
      - 21
+     -
 
-The macros draw 8 x 1.2 + 4 x 0.5 = 11.6 mW, as the Brayer-MSU block
-implementation specification (Targets) sets. The cells' share comes from the
-workload activity on the routed netlist.
+The estimate is run pdn-1, the present grid on the eco-1 routing, so it is an
+estimate until the next routed run, and it rests on the macros' typical-only
+views. The macros draw 8 x 3.49 + 4 x 4.94 = 47.7 mW of the
+67.1 mW that run eco-1 reported for the workload.
 
 Manufacturability rules
 =======================
@@ -508,13 +550,54 @@ lifts that for ``SDFH`` and ``ICGx1`` only.
 * Eight chains on ``core_clk`` (``scan_in[7:0]`` to ``scan_out[7:0]``) and one
   on ``ring_clk`` (``scan_in[8]`` to ``scan_out[8]``), so no chain crosses a
   clock domain.
-* The chains are stitched after placement, in placement order, and balanced
-  to about 750 flops each on ``core_clk``.
+* The chains are stitched after global placement, in placement order, and
+  balanced to about 880 flops each on ``core_clk``. Once the clock tree is
+  built, each chain is stitched again so that the flops of one leaf net
+  follow one another, because a link between two leaf nets sees their skew
+  and needs a hold delay cell. The chain report that the scan shift check
+  reads is written again with the new order.
+* Every ``scan_in`` and ``scan_out`` port has its own buffer at its pin,
+  marked don't-touch, so that no repair removes it.
 * Every clock gate takes ``scan_en`` on its test enable, so every gated clock
   runs during shift.
 * In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. One load of
   the longest chain takes about 750 x 10 ns = 7.5 us.
 * The macros are not in the chains.
+
+Flow stages
+===========
+
+``make layout`` runs the stages synth, floorplan, place, cts, grt, route,
+final and eco in order, each from the database that the stage before saved.
+A stage is keyed on the content of what it reads, not on file dates, so a
+fresh checkout with a kept ``build/`` reruns only the stages whose inputs
+changed and every stage after them. ``flow/stage_key.py`` computes a SHA-256
+key for each stage from the following.
+
+* The content of its input files. The hook scripts are the ones that the
+  stage's variables in ``flow/config.mk`` name, and every file that they
+  source is added.
+* Its command line, with the paths of the checkout, the work folder and ORFS
+  written as variable names, so a checkout in another folder keeps its keys.
+* The key of the stage before.
+* For synth, at the head of the chain, also the RTL, the constraints and the
+  file they source, ``flow/config.mk``, the ORFS makefile and scripts, the
+  platform configuration, the macro views and the OpenROAD and Yosys
+  versions. The final stage adds the KLayout version.
+
+A stage runs when its key differs from the one stored in ``build/flow/keys``
+or when one of its results is missing. Otherwise it prints one line saying
+that it is up to date. The key is stored only after the stage succeeds. A
+stage that runs first removes the keys of every later stage, because a rerun
+can give another database from the same inputs. A missing input stops the
+stage with an error.
+
+Any change to ``flow/config.mk`` reruns the whole flow. Edits to
+``flow/flow.mk`` outside the stage commands, such as a new check target,
+rerun nothing. ``make -n layout`` lists the stages that would run and their
+commands. To rerun a stage whatever its key, we delete its key file.
+``make stage-key-cases`` checks the keys with a stand-in for ORFS, and CI runs
+it first.
 
 Verification
 ============

@@ -64,6 +64,28 @@ proc sink_arrivals {} {
   return $arrivals
 }
 
+proc chain_between {from to count x y} {
+  upvar 1 delay_buffer delay_buffer drive_buffer drive_buffer block block
+  set upstream $from
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set master [expr {$stage == $count - 1 ? $drive_buffer : $delay_buffer}]
+    set buffer [odb::dbInst_create $block $master "clkbuf_balance_$::msu_balance_count\_$stage"]
+    [$buffer findITerm A] connect $upstream
+    if {$stage == $count - 1} {
+      [$buffer findITerm Y] connect $to
+    } else {
+      set upstream [odb::dbNet_create $block "[$to getName]_balance_$::msu_balance_count\_$stage"]
+      $upstream setSigType CLOCK
+      [$buffer findITerm Y] connect $upstream
+    }
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+  }
+  return $count
+}
+
+# A clock gate keeps its registers on its own leaf net, so its chain goes
+# ahead of its clock pin.
 proc insert_chain {net count} {
   upvar 1 delay_buffer delay_buffer drive_buffer drive_buffer block block
   set driver ""
@@ -72,26 +94,21 @@ proc insert_chain {net count} {
   }
   if {$driver eq ""} { return 0 }
   lassign [lrange [$driver getAvgXY] 1 2] x y
-  set source $net
+  set gate [$driver getInst]
+  if {[string match ICG* [[$gate getMaster] getName]]} {
+    set clock_pin [$gate findITerm CLK]
+    set feed [$clock_pin getNet]
+    $clock_pin disconnect
+    set target [odb::dbNet_create $block "[$net getName]_gate_[incr ::msu_balance_count]"]
+    $target setSigType CLOCK
+    $clock_pin connect $target
+    return [chain_between $feed $target $count $x $y]
+  }
   $driver disconnect
   set upstream [odb::dbNet_create $block "[$net getName]_balance_[incr ::msu_balance_count]"]
   $upstream setSigType CLOCK
   $driver connect $upstream
-  for {set stage 0} {$stage < $count} {incr stage} {
-    set master [expr {$stage == $count - 1 ? $drive_buffer : $delay_buffer}]
-    set buffer [odb::dbInst_create $block $master "clkbuf_balance_$::msu_balance_count\_$stage"]
-    [$buffer findITerm A] connect $upstream
-    if {$stage == $count - 1} {
-      [$buffer findITerm Y] connect $net
-    } else {
-      set upstream [odb::dbNet_create $block "[$net getName]_balance_$::msu_balance_count\_$stage"]
-      $upstream setSigType CLOCK
-      [$buffer findITerm Y] connect $upstream
-    }
-    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-    $buffer setPlacementStatus PLACED
-  }
-  return $count
+  return [chain_between $upstream $net $count $x $y]
 }
 
 # Registers that the tree builder left on a net with buffers below it move
@@ -117,6 +134,13 @@ proc split_sinks {net sinks count} {
   $buffer setPlacementStatus PLACED
   if {$count > 1} { insert_chain $leaf [expr {$count - 1}] }
   return $count
+}
+
+proc gate_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
 }
 
 set ::msu_balance_count 0
@@ -156,7 +180,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     if {[llength $sinks]} {
       set count [expr {int(($target - $sink_latest - $added - $tolerance_ps) / $stage_ps)}]
       if {[llength $children] && $count < 1} { set count 1 }
-      if {$count >= 1} { incr inserted [split_sinks $net $sinks $count] }
+      if {$count >= 1 && ![gate_driven $net]} { incr inserted [split_sinks $net $sinks $count] }
     }
     foreach child $children { lappend pending [list $child $added] }
   }

@@ -55,7 +55,7 @@ export MACRO_PLACE_HALO    = 1.0 1.0
 export MACRO_ROWS_HALO_X   = 1.0
 export MACRO_ROWS_HALO_Y   = 1.0
 export PDN_TCL             = $(MSU_FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL        = $(MSU_FLOW_DIR)/rules.tcl
+export POST_PDN_TCL        = $(MSU_FLOW_DIR)/post_pdn.tcl
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER     = M2
@@ -73,8 +73,13 @@ export PRE_DETAIL_PLACE_TCL  = $(MSU_FLOW_DIR)/rules.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(MSU_FLOW_DIR)/rules.tcl
 
 # REPAIR
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 20
+# In route-1 the high-fanout data nets of the cycle-3 loop came out 30 to 37%
+# more resistive after detailed routing than at global route (detours and
+# vias), and setup slack fell by up to 45.5 ps; at a 50 ps margin every
+# endpoint of that run would have met. Hold changed by at most -14 ps, so its
+# margin is 15 ps (runs/route-1.rst).
+export SETUP_SLACK_MARGIN = 50
+export HOLD_SLACK_MARGIN  = 15
 export TNS_END_PERCENT    = 100
 
 # CLOCK TREE

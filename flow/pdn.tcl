@@ -62,8 +62,12 @@ set m5_pitch [expr {17 * $gap_pitch}]
 set m5_spacing [expr {8 * $gap_pitch - $m5_width}]
 set m5_offset [expr {[strap_edge $m7_reserved $m7_pitch [expr {$core_llx + 0.3}]] - $core_llx}]
 
-# M8 and M9: 1.6 um straps, 34 steps a pair.
+# M8 and M9: 1.6 um straps. M8 carries no signals, so its straps stand 16
+# steps a pair, which puts two of each rail across every 16.8 um register file.
+# M9 keeps 34 steps a pair.
 set mesh_width 1.6
+set m8_pitch [expr {16 * $gap_pitch}]
+set m8_spacing [expr {8 * $gap_pitch - $mesh_width}]
 set mesh_pitch [expr {34 * $gap_pitch}]
 set mesh_spacing [expr {17 * $gap_pitch - $mesh_width}]
 set m8_offset [expr {[strap_edge $m6_reserved $m6_pitch [expr {$core_lly + 2.0}]] - $core_lly}]
@@ -75,7 +79,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -85,11 +89,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # MACRO GRIDS
 # M5 straps over each macro join its M4 supply pins and rise to the M8 mesh.
 # One grid per macro, because the offset that keeps its stacks off the
-# reserved tracks depends on where the macro stands.
-set macro_pitch [expr {8 * $gap_pitch}]
-set macro_spacing [expr {4 * $gap_pitch - $m5_width}]
+# reserved tracks depends on where the macro stands. A register file draws
+# 7 mA on 6.08 um, more than an SRAM on 8.36 um, and each of its stacks is a
+# single cut of 28 ohm from M5 to M8, so its straps stand one step apart.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
+  set steps [expr {[string match fakeregfile* [[$inst getMaster] getName]] ? 2 : 8}]
+  set macro_pitch [expr {$steps * $gap_pitch}]
+  set macro_spacing [expr {$steps / 2 * $gap_pitch - $m5_width}]
   set box [$inst getBBox]
   set llx [expr {double([$box xMin]) / $dbu}]
   set offset [expr {[strap_edge $m7_reserved $m7_pitch [expr {$llx + 0.3}]] - $llx}]

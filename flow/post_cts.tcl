@@ -33,6 +33,14 @@ proc leaf_nets {net} {
   return $leaves
 }
 
+proc single_input {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { lappend inputs $iterm }
+  }
+  return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : ""}]
+}
+
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
@@ -84,8 +92,217 @@ dict for {macro entries} $macro_pins {
   incr index
 }
 
+# GATED BRANCHES AS LEAVES
+# A clock gate with up to 64 registers drives them itself, so that its output
+# is a leaf net on M2 to M5 and no short trunk net hangs below it. The tree
+# builder's buffers and dummy loads below the gate are removed, the gate is
+# sized for its load, and it moves up to the net above its leaf buffer, where
+# it stands in for a leaf buffer of the same depth.
+set db [ord::get_db]
+set gate_sizes {16 ICGx1_ASAP7_75t_R 24 ICGx2_ASAP7_75t_R 32 ICGx3_ASAP7_75t_R 48 ICGx4_ASAP7_75t_R 64 ICGx5_ASAP7_75t_R}
+set flattened 0
+set lifted 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  set buffers {}
+  set nets {}
+  set inverted 0
+  set pending [list $output]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set below [$iterm getInst]
+      set name [[$below getMaster] getName]
+      if {![string match BUF* $name] && ![string match INV* $name]} {
+        lappend sinks $iterm
+        continue
+      }
+      lappend buffers $below
+      set next [[$below findITerm Y] getNet]
+      if {$next eq "NULL"} continue
+      if {[string match INV* $name]} { set inverted 1 }
+      lappend nets $next
+      lappend pending $next
+    }
+  }
+  if {$inverted || [llength $sinks] > 64} continue
+
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $output
+  }
+  foreach buffer $buffers { odb::dbInst_destroy $buffer }
+  foreach net $nets { odb::dbNet_destroy $net }
+  if {[llength $buffers]} { incr flattened }
+  foreach {limit master} $gate_sizes {
+    if {[llength $sinks] <= $limit} {
+      $gate swapMaster [$db findMaster $master]
+      break
+    }
+  }
+
+  set clock_pin [$gate findITerm CLK]
+  set leaf [$clock_pin getNet]
+  set driver [net_driver $leaf]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set leaf_buffer [$driver getInst]
+  $clock_pin disconnect
+  $clock_pin connect [[$leaf_buffer findITerm A] getNet]
+  if {[llength [$leaf getITerms]] == 1} {
+    odb::dbInst_destroy $leaf_buffer
+    odb::dbNet_destroy $leaf
+  }
+  incr lifted
+}
+utl::info FLW 965 "Clock gates: $flattened gated branches flattened, $lifted gates moved above their leaf buffer"
+
 set_propagated_clock [all_clocks]
 source $::env(MSU_FLOW_DIR)/clock_balance.tcl
+
+# SCAN ORDER BY CLOCK LEAF
+# Neighbouring flops on different leaf nets see the skew between their leaf
+# buffers on the scan link, and hold repair put a delay cell on nearly every
+# link. Each chain is restitched so that the flops of one leaf net follow one
+# another, each leaf net taken where the placement order first reaches it.
+# A synchronizer pair stays together. The chains are traced in the database
+# from scan_in, and the chain report is written again once all are done.
+
+# Next scan flop or scan_out port after a net, through buffers and inverters.
+proc scan_next {net depth} {
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} { return [list port $bterm] }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set cell [$iterm getInst]
+    if {[string match SDF* [[$cell getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+      return [list flop $cell]
+    }
+  }
+  if {$depth >= 6} { return "" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set cell [$iterm getInst]
+    if {[single_input $cell] eq "" || [string match SDF* [[$cell getMaster] getName]]} continue
+    set out [net_driven_by $cell]
+    if {$out eq ""} continue
+    set found [scan_next $out [expr {$depth + 1}]]
+    if {$found ne ""} { return $found }
+  }
+  return ""
+}
+
+proc net_driven_by {cell} {
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+  }
+  return ""
+}
+
+set links_before 0
+set links_after 0
+set orphans 0
+set chain_lines {}
+for {set index 0} {$index < 9} {incr index} {
+  set flops {}
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  while {1} {
+    set found [scan_next $net 0]
+    if {$found eq ""} { utl::error FLW 968 "Scan chain $index breaks after [llength $flops] flops" }
+    lassign $found kind object
+    if {$kind eq "port"} break
+    lappend flops $object
+    set net [[$object findITerm QN] getNet]
+  }
+  if {[$object getName] ne "scan_out\[$index\]"} { utl::error FLW 969 "Scan chain $index ends at [$object getName]" }
+
+  set units {}
+  for {set position 0} {$position < [llength $flops]} {incr position} {
+    set flop [lindex $flops $position]
+    set unit [list $flop]
+    if {[regexp {_sync\.meta} [$flop getName]]} { lappend unit [lindex $flops [incr position]] }
+    lappend units $unit
+  }
+  set groups [dict create]
+  foreach unit $units {
+    dict lappend groups [[[lindex $unit 0] findITerm CLK] getNet] $unit
+  }
+  set order {}
+  set taken [dict create]
+  foreach unit $units {
+    set leaf [[[lindex $unit 0] findITerm CLK] getNet]
+    if {[dict exists $taken $leaf]} continue
+    dict set taken $leaf 1
+    foreach member [dict get $groups $leaf] { lappend order {*}$member }
+  }
+
+  # The chain ends at the input, on the last flop's QN net, of the path of
+  # buffers and inverters that leads to scan_out.
+  set end_sink ""
+  set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} break
+    set cell [$driver getInst]
+    if {$cell eq [lindex $flops end]} break
+    set end_sink [single_input $cell]
+    if {$end_sink eq ""} break
+    set net [$end_sink getNet]
+  }
+  if {$end_sink eq "" || [net_driver [$end_sink getNet]] eq "" || [[net_driver [$end_sink getNet]] getInst] ne [lindex $flops end]} {
+    utl::error FLW 966 "End of scan chain $index not found"
+  }
+
+  set source [[[lindex $flops 0] findITerm SI] getNet]
+  set old_links [lmap flop [lrange $flops 1 end] {[$flop findITerm SI] getNet}]
+  foreach flop $flops { [$flop findITerm SI] disconnect }
+  set end_cell [$end_sink getInst]
+  set end_kept [$end_cell isDoNotTouch]
+  $end_cell setDoNotTouch 0
+  $end_sink disconnect
+  set previous ""
+  foreach flop $order {
+    [$flop findITerm SI] connect $source
+    set source [[$flop findITerm QN] getNet]
+    if {$previous ne ""} {
+      if {[[$previous findITerm CLK] getNet] ne [[$flop findITerm CLK] getNet]} { incr links_after }
+    }
+    set previous $flop
+  }
+  $end_sink connect $source
+  $end_cell setDoNotTouch $end_kept
+  for {set position 1} {$position < [llength $flops]} {incr position} {
+    if {[[[lindex $flops $position] findITerm CLK] getNet] ne [[[lindex $flops [expr {$position - 1}]] findITerm CLK] getNet]} {
+      incr links_before
+    }
+  }
+
+  # Buffers that placement put on the old links now drive nothing.
+  foreach net $old_links {
+    while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      set cell [[lindex [$net getITerms] 0] getInst]
+      set input [single_input $cell]
+      if {$input eq "" || [$cell isDoNotTouch]} break
+      set upstream [$input getNet]
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $net
+      incr orphans
+      set net $upstream
+    }
+  }
+
+  set inverter [expr {[$block findInst "scan_out_inverter_$index"] ne "NULL"}]
+  lappend chain_lines "chain $index length [llength $order] inverter $inverter"
+  foreach flop $order { lappend chain_lines "  [$flop getName]" }
+}
+set channel [open $::env(OBJECTS_DIR)/scan_chains.txt w]
+puts $channel [join $chain_lines \n]
+close $channel
+utl::info FLW 967 "Scan links between leaf nets: $links_before before, $links_after after restitching, $orphans link buffers removed"
+
 detailed_placement
 
 # PORT BUDGETS FROM THE BUILT TREE

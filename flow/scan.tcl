@@ -155,6 +155,7 @@ if {!$swapped && $placed && !$stitched} {
   # odd length gets an inverter ahead of scan_out, so that every chain
   # passes its input unchanged after its length in shift cycles.
   set inverter [$db findMaster INVx2_ASAP7_75t_L]
+  set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
   set report [open $::env(OBJECTS_DIR)/scan_chains.txt w]
   for {set k 0} {$k < 9} {incr k} {
     set flop_list {}
@@ -169,14 +170,25 @@ if {!$swapped && $placed && !$stitched} {
       set source [odb::dbNet_create $block "scan_in\[$k\]"]
       $in_port connect $source
     }
+    set in_buffer ""
     foreach iterm [$source getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [single_input $inst] ne "" && [llength [$source getITerms]] == 1} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal]} { set source [$out getNet] }
-        }
+        set in_buffer $inst
       }
     }
+
+    # scan_in is unread in the RTL, so the flow gave it no port buffer. It
+    # gets one of its own at its pin.
+    if {$in_buffer eq ""} {
+      set in_buffer [odb::dbInst_create $block $port_buffer_master "scan_in_buffer_$k"]
+      [$in_buffer findITerm A] connect $source
+      [$in_buffer findITerm Y] connect [odb::dbNet_create $block "scan_in_buffered_$k"]
+      set pin_box [[lindex [$in_port getBPins] 0] getBBox]
+      $in_buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      $in_buffer setPlacementStatus PLACED
+    }
+    set source [[$in_buffer findITerm Y] getNet]
 
     foreach flop $flop_list {
       [$flop findITerm SI] connect $source
@@ -197,13 +209,36 @@ if {!$swapped && $placed && !$stitched} {
       $cell setPlacementStatus PLACED
     }
 
-    # The port may sit behind the flow's port buffer: its input is rewired.
+    # PORT BUFFER
+    # scan_out is tied low in the RTL, so the flow gave it no port buffer, and
+    # on a chain without an inverter the port shared the last flop's net with
+    # its logic. It gets a buffer of its own at its pin.
     set out_port [$block findBTerm "scan_out\[$k\]"]
-    set sink $out_port
     set driver [net_driver [$out_port getNet]]
     if {$driver ne "" && ![string match *dbBTerm* $driver] && [single_input [$driver getInst]] ne ""} {
-      set sink [single_input [$driver getInst]]
+      set port_buffer [$driver getInst]
+    } else {
+      set port_buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$k"]
+      set port_net [$out_port getNet]
+      if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_out_port_$k"]
+        $out_port connect $port_net
+      } else {
+        foreach iterm [$port_net getITerms] {
+          set inst [$iterm getInst]
+          if {[string match TIE* [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+          } else {
+            $iterm disconnect
+          }
+        }
+      }
+      [$port_buffer findITerm Y] connect $port_net
     }
+    set sink [single_input $port_buffer]
+    set pin_box [[lindex [$out_port getBPins] 0] getBBox]
+    $port_buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    $port_buffer setPlacementStatus PLACED
     set tie_net [$sink getNet]
     $sink disconnect
     $sink connect $source
