@@ -100,3 +100,23 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 0 router violations, drc pass
      - 7,630 cell area, 5,695 SLVT (10.0%)
      - `eco-1 <eco-1.rst>`_
+   * - pdn-1
+     - 22a2cc2
+     - new power grid on the eco-1 routing, drop analysis only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - IR 1.07% VDD, 0.83% VSS (estimate)
+     - `pdn-1 <pdn-1.rst>`_
+   * - grt-3
+     - 22a2cc2 (flow 51822d1)
+     - global route
+     - +50.8
+     - 0
+     - +21.6 (SS), +13.5 (FF)
+     - 0
+     - n/a
+     - 7,218 cell area, 53,025 cells
+     - `grt-3 <grt-3.rst>`_
