@@ -205,6 +205,8 @@ layout-pictures:
 	  --out $(MSU_WORK)/reports/final.png
 	$(MSU_PYTHON) $(MSU_ROOT)/flow/layout_picture.py --odb $(MSU_RESULTS)/3_place.odb \
 	  --out $(MSU_WORK)/reports/place.png
+	$(MSU_PYTHON) $(MSU_ROOT)/flow/layout_picture.py --reading $(MSU_ECO_WORK)/results/6_final.odb \
+	  --out $(MSU_WORK)/reports/reading.png --width 600
 
 # HAND-OFF VIEWS
 # One openroad session writes the abstract, netlist, pin order, SPEF and func

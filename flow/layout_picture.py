@@ -35,10 +35,58 @@ foreach inst [$block getInsts] {
 
 COLOURS = {"logic": 0x6f8fbf, "flop": 0x3fae5a, "clock": 0xe0402a, "macro": 0x9a9a9a, "die": 0x303030}
 
+# Macros, the M6 and M7 wiring and the clock trunk of a routed database. A
+# clock net that reaches a register, clock gate or macro is a leaf and is left
+# out.
+READING_TCL = r"""
+read_db $::env(PICTURE_ODB)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+puts "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  puts "macro [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+foreach net [$block getNets] {
+  set type [$net getSigType]
+  if {$type in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  if {$type eq "CLOCK"} {
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} { set leaf 1 }
+    }
+    if {$leaf} continue
+  }
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  while {[$paths getNextPath $path]} {
+    set path_shape [odb::dbWirePathShape]
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} continue
+      set layer [[$shape getTechLayer] getName]
+      if {$type eq "CLOCK"} {
+        puts "clock_trunk [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+      } elseif {$layer in {M6 M7}} {
+        puts "upper_wire [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+      }
+    }
+  }
+}
+"""
 
-def placement_layout(odb):
+READING_COLOURS = {"upper_wire": 0xa8c4e0, "macro": 0x8a8a8a, "clock_trunk": 0xd03020, "die": 0x303030}
+
+
+def placement_layout(odb, script_text=BOXES_TCL, colours=COLOURS):
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
-        script.write(BOXES_TCL)
+        script.write(script_text)
     try:
         result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", script.name],
                                 capture_output=True, text=True, timeout=900,
@@ -50,7 +98,7 @@ def placement_layout(odb):
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("placement")
-    layers = {kind: layout.layer(index, 0) for index, kind in enumerate(COLOURS, start=1)}
+    layers = {kind: layout.layer(index, 0) for index, kind in enumerate(colours, start=1)}
     for line in result.stdout.splitlines():
         words = line.split()
         if len(words) == 5 and words[0] in layers:
@@ -68,6 +116,7 @@ def main():
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--gds", help="routed layout to draw with all its layers")
     source.add_argument("--odb", help="placed database to draw as cell boxes")
+    source.add_argument("--reading", help="routed database to draw as macros, M6 and M7 wiring and clock trunk")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=900)
     args = parser.parse_args()
@@ -79,16 +128,18 @@ def main():
         view.load_layout(args.gds, True)
         view.max_hier()
     else:
-        if not os.path.exists(args.odb):
-            sys.exit(f"missing {args.odb}")
-        layout, layers = placement_layout(args.odb)
+        odb = args.odb or args.reading
+        if not os.path.exists(odb):
+            sys.exit(f"missing {odb}")
+        colours = COLOURS if args.odb else READING_COLOURS
+        layout, layers = placement_layout(odb, BOXES_TCL if args.odb else READING_TCL, colours)
         view.show_layout(layout, True)
         view.clear_layers()
         for kind, index in layers.items():
             properties = lay.LayerProperties()
             properties.source = f"{layout.get_info(index).layer}/0"
-            properties.fill_color = COLOURS[kind]
-            properties.frame_color = COLOURS[kind]
+            properties.fill_color = colours[kind]
+            properties.frame_color = colours[kind]
             properties.dither_pattern = 0
             view.insert_layer(view.end_layers(), properties)
         view.max_hier()
