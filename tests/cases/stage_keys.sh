@@ -170,8 +170,8 @@ rm "$work/keys/route.key"
 STAGE_CASE_FAIL=route flow eco
 [ $status != 0 ] || fail "failed stage: make eco passed"
 [ -z "$ran" ] || fail "failed stage: ran '$ran'"
-keys | grep -q '^route none$' || fail "failed stage: route has a key"
-keys | grep -q '^eco none$' || fail "failed stage: eco has a key"
+keys | grep '^route none$' > /dev/null || fail "failed stage: route has a key"
+keys | grep '^eco none$' > /dev/null || fail "failed stage: eco has a key"
 flow eco
 [ "$ran" = "route final eco" ] || fail "failed stage: the next run ran '$ran', expected route to eco"
 echo "ok    failed stage: no key left, the next run ran $ran"
