@@ -57,6 +57,55 @@ for {set pass 1} {$pass <= 20} {incr pass} {
     $pass [dict size $candidates] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 }
 utl::info FLW 991 "ECO: $swapped cells moved to SLVT"
+
+# THRESHOLD SWAP ON HOLD
+# A logic cell on a path under the hold margin takes the next slower flavour
+# (SLVT to LVT, LVT to RVT), provided the setup slack at each of its pins
+# stays above the setup margin and 60 ps more, which a slower flavour costs
+# at most. Registers keep their flavour, because swapping one stopped the
+# timer (an assertion in its graph), and clock drivers keep theirs.
+set hold_margin $::env(MSU_ECO_HOLD_MARGIN)
+set slower {_SL _L _L _R}
+set held 0
+for {set pass 1} {$pass <= 10} {incr pass} {
+  set candidates [dict create]
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 500 \
+                      -endpoint_path_count 1 -slack_max $hold_margin] {
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL" || ![$inst is_leaf]} continue
+      set dbinst [sta::sta_to_db_inst $inst]
+      set master [$dbinst getMaster]
+      if {[$master isSequential] || [$master isBlock] || [msu_drives_clock $dbinst]} continue
+      set name [$master getName]
+      set twin ""
+      foreach {from to} $slower {
+        if {[string match *$from $name]} {
+          set twin [string range $name 0 end-[string length $from]]$to
+          break
+        }
+      }
+      if {$twin eq ""} continue
+      set twin_master [$db findMaster $twin]
+      if {$twin_master eq "NULL"} continue
+      set tight 0
+      foreach cell_pin [get_pins -of_objects $inst] {
+        set setup_slack [get_property $cell_pin slack_max]
+        if {$setup_slack ne "INF" && $setup_slack < $margin + 60} { set tight 1 }
+      }
+      if {$tight} continue
+      dict set candidates $dbinst $twin_master
+    }
+  }
+  if {![dict size $candidates]} break
+  dict for {dbinst twin_master} $candidates {
+    $dbinst swapMaster $twin_master
+    incr held
+  }
+  utl::info FLW 993 [format "ECO hold pass %d: %d cells to a slower flavour, worst hold slack %.1f ps" \
+    $pass [dict size $candidates] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+utl::info FLW 994 "ECO: $held cells moved to a slower flavour for hold"
 report_worst_slack -max
 report_worst_slack -min
 
