@@ -62,8 +62,8 @@ utl::info FLW 991 "ECO: $swapped cells moved to SLVT"
 # A logic cell on a path under the hold margin takes the next slower flavour
 # (SLVT to LVT, LVT to RVT), provided the setup slack at each of its pins
 # stays above the setup margin and 60 ps more, which a slower flavour costs
-# at most. Registers keep their flavour, because swapping one stopped the
-# timer (an assertion in its graph), and clock drivers keep theirs.
+# at most. Registers and clock drivers keep their flavour, because the timer
+# stopped on an assertion (TableBlock index) when registers were taken in.
 set hold_margin $::env(MSU_ECO_HOLD_MARGIN)
 set slower {_SL _L _L _R}
 set held 0
@@ -76,7 +76,7 @@ for {set pass 1} {$pass <= 10} {incr pass} {
       if {$inst eq "NULL" || ![$inst is_leaf]} continue
       set dbinst [sta::sta_to_db_inst $inst]
       set master [$dbinst getMaster]
-      if {[$master isSequential] || [$master isBlock] || [msu_drives_clock $dbinst]} continue
+      if {[$master isBlock] || [msu_drives_clock $dbinst]} continue
       set name [$master getName]
       set twin ""
       foreach {from to} $slower {
@@ -88,6 +88,7 @@ for {set pass 1} {$pass <= 10} {incr pass} {
       if {$twin eq ""} continue
       set twin_master [$db findMaster $twin]
       if {$twin_master eq "NULL"} continue
+      if {[$master isSequential]} continue
       set tight 0
       foreach cell_pin [get_pins -of_objects $inst] {
         set setup_slack [get_property $cell_pin slack_max]
@@ -108,6 +109,48 @@ for {set pass 1} {$pass <= 10} {incr pass} {
 utl::info FLW 994 "ECO: $held cells moved to a slower flavour for hold"
 report_worst_slack -max
 report_worst_slack -min
+
+# SUPPLY STACKS ON THE OTHER RAIL
+# A supply via from M5 up whose M5 landing overlaps an M5 strap of the other
+# rail shorts the rails (found by sign-off LVS in route-2, at the foot of the
+# SRAM grids). Such a via is removed. Signal wiring is not touched.
+set block [ord::get_db_block]
+set rails {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} { lappend rails $net }
+}
+set removed 0
+foreach net $rails {
+  set others {}
+  foreach other $rails {
+    if {$other eq $net} continue
+    foreach swire [$other getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+          lappend others [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} { set via [$box getTechVia] }
+      if {[[$via getBottomLayer] getName] ne "M5"} continue
+      foreach strap $others {
+        lassign $strap x_low y_low x_high y_high
+        if {[$box xMax] > $x_low && [$box xMin] < $x_high && [$box yMax] > $y_low && [$box yMin] < $y_high} {
+          utl::info FLW 996 "ECO: [$net getName] via at [join [$box getViaXY]] on the other rail's M5 removed"
+          odb::dbSBox_destroy $box
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+utl::info FLW 997 "ECO: $removed supply vias on the other rail removed"
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/6_eco_start.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

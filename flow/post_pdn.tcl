@@ -33,11 +33,15 @@ set copies 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} continue
   set straps {}
+  set m5_straps {}
   set taken [dict create]
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
         lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+        lappend m5_straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
       if {[$box isVia]} { dict set taken [join [$box getViaXY]] 1 }
     }
@@ -61,6 +65,12 @@ foreach net [$block getNets] {
         set first [expr {$y - (($y - $strap_yl - $half) / $period) * $period}]
         for {set copy_y $first} {$copy_y + $half <= $strap_yh} {incr copy_y $period} {
           if {[dict exists $taken "$x $copy_y"]} continue
+          set on_m5 0
+          foreach m5 $m5_straps {
+            lassign $m5 m5_xl m5_yl m5_xh m5_yh
+            if {$x >= $m5_xl && $x <= $m5_xh && $copy_y - $half >= $m5_yl && $copy_y + $half <= $m5_yh} { set on_m5 1 }
+          }
+          if {!$on_m5} continue
           foreach via $vias {
             odb::dbSBox_create $swire $via $x $copy_y STRIPE
           }

@@ -120,3 +120,23 @@ rest on the typical-only SRAM and register-file views are estimates.
      - n/a
      - 7,218 cell area, 53,025 cells
      - `grt-3 <grt-3.rst>`_
+   * - route-2
+     - 22a2cc2 (flow 51822d1)
+     - detailed route, final report, GDS
+     - +14.3
+     - 0
+     - +9.8 (SS), -1.3 (FF)
+     - 0
+     - 0 router violations
+     - 7,218 cell area, 53,025 cells
+     - `route-2 <route-2.rst>`_
+   * - eco-2
+     - 22a2cc2 (flow 51822d1 and the ECO of this record)
+     - ECO, final report, GDS, two whole sign-off runs
+     - +14.3
+     - 0
+     - +9.8 (SS), -1.3 (FF)
+     - n/a
+     - 0 router violations, drc pass
+     - 7,226 cell area, 10.5% SLVT
+     - `eco-2 <eco-2.rst>`_
