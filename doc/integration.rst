@@ -1,154 +1,543 @@
-==================
+=================
 Integration notes
-==================
+=================
 
-These notes are for the core team that places ``brayer_msu`` in the core.
-The behaviour at the ports, and what the core must guarantee in return, is in
-the interface specification (doc/interface.rst, sections Ports, Resets and
-Obligations of the environment). Here we cover the physical side.
+``brayer_msu`` is the dependence-predicted memory steering unit of the core.
+In each ``core_clk`` cycle (800 MHz) it can take a group of eight micro-ops
+from rename on its west edge, and it sends the steered group out of its east
+edge five cycles later. Slice reports and credit returns enter on the north
+edge. The register ring (``ring_clk``, 100 MHz) and the scan ports use the
+south edge. The block is one flat level in the ASAP7 kit with twelve macros,
+eight ``fakeram7_256x32`` and four ``fakeregfile_32x46``.
+
+These notes are for the core team that places the block, routes over it,
+times it and feeds its supply. The behaviour at the ports is in the interface
+specification (doc/interface.rst), and the floorplan, grid and budgets are in
+the design plan (doc/plan.rst).
 
 Views
 =====
 
-The block is handed over as the files below. ``make handoff`` writes them
-into ``build/handoff`` from the final database and GDS of the flow
-(``build/flow/results/6_final.odb`` and ``6_final.gds``). Every view comes
-from the same database, so the netlist, parasitics, constraints and timing
-views agree instance for instance.
+``make handoff`` writes the views into ``build/handoff`` from the final
+database and GDS of the ECO stage (``build/flow/eco/results/6_final.odb`` and
+``6_final.gds``). All views come from the same database, and the netlist,
+parasitics, constraints and timing models therefore agree instance for
+instance.
 
 .. list-table::
    :header-rows: 1
+   :widths: 26 40 34
 
    * - file
      - contents
      - made by
    * - ``brayer_msu.gds``
-     - layout
-     - copy of the flow's final GDS
+     - layout of the block
+     - the final stage of the flow, copied unchanged
    * - ``brayer_msu.lef``
-     - abstract: outline, signal pins on M4 to M7, ``VDD`` and ``VSS`` on M9,
-       obstructions
-     - ``write_abstract_lef -bloat_occupied_layers``, with M6 and M7 opened
-       over the reserved tracks and M9 left open
+     - abstract with the outline, the signal pins, ``VDD`` and ``VSS`` on M9,
+       and obstructions (see `Abstract`_)
+     - ``write_abstract_lef -bloat_occupied_layers`` in OpenROAD, then
+       ``flow/handoff.tcl`` opens the reserved M6 and M7 tracks and removes
+       the M9 obstruction
    * - ``brayer_msu.v``
-     - final netlist without fill, decap and tap cells
-     - ``write_verilog -remove_cells`` with the physical-only cells
+     - final netlist without the physical-only cells (fill, decap and tap)
+     - ``write_verilog -remove_cells``
    * - ``brayer_msu_pins.csv``
-     - pin order: name, direction, edge, layer and pin centre in um, one line
-       for each signal pin
+     - pin order, one line for each signal pin with its name, direction,
+       edge, layer and pin centre in um
      - ``flow/handoff.tcl`` from the pins in the database
    * - ``brayer_msu_slow.spef``, ``brayer_msu_fast.spef``
-     - parasitics
-     - ``extract_parasitics`` with the kit's extraction rules
+     - extracted parasitics of the routed block
+     - ``extract_parasitics`` with the extraction rules of the kit
+       (``rcx_patterns.rules``)
    * - ``brayer_msu_func.sdc``, ``brayer_msu_shift.sdc``
-     - constraints of each mode
-     - ``write_sdc`` after ``constraints/brayer_msu.sdc`` is read in that mode
+     - constraints of the modes ``func`` and ``shift``, written out whole
+     - ``write_sdc`` after ``constraints/brayer_msu.sdc`` is read in that
+       mode
    * - ``brayer_msu_slow.lib``, ``brayer_msu_fast.lib``
-     - timing models (libraries ``brayer_msu_slow`` and ``brayer_msu_fast``)
-     - ``write_timing_model`` in func mode, one session a corner
+     - timing models of mode ``func`` at SS and FF (libraries
+       ``brayer_msu_slow`` and ``brayer_msu_fast``)
+     - ``write_timing_model``, one corner in each session
 
-Points to note when the views are used:
+The target runs four OpenROAD sessions one after another on four threads. The
+first writes the abstract, netlist, pin order, SPEF and func SDC. The other
+three write the shift SDC and the timing model of each corner. Points to note
+when the views are used:
 
-- The abstract obstructs every layer that the block uses over the whole
-  outline, except on M6 and M7, where a channel 0.096 um wide (one wire and
-  its spacing to either side) stays open along every reserved track. M9
-  holds only the supply pins and has no obstruction.
-- The pin order is sorted by edge (west, east, north, south), then from south
-  to north on the west and east edges and from west to east on the north
-  and south edges. Its first line names the generator and the database.
-- The kit's extraction rules hold one model, so the two SPEF files are the
-  same and the corners differ only in their cell libraries.
-- The SDC files are the constraints as read at the slow corner with the
-  extracted parasitics. Each port delay refers to the register clock pin
-  that stands nearest the mean clock arrival of this layout
-  (``-reference_pin``), so the files hold only for this netlist. They need
-  nothing else, whereas the source ``constraints/brayer_msu.sdc`` selects
-  its mode from ``SIGNOFF_MODE`` and takes the mean arrival from the sign-off
-  tool's ``sdc.tcl``.
-- The timing models have propagated clocks, the derates of the SDC and no
-  driving cell on the inputs. ``write_timing_model`` would add the driver's
-  delay to every arc, the clock insertion included (37 ps more on the
-  ``core_clk`` insertion at the slow corner of the grt-2 database), so the
-  constraints are read with ``MSU_SDC_VIEW=abstract``, which leaves out
-  ``set_driving_cell``. The core's own drivers take its place.
-- Each corner is modelled in a session that has only that corner's cell
-  libraries loaded (the fast one with the renamed fast copies of the macro
-  libraries). With both corners loaded, the fast model takes the slow
-  clock-to-output delays (529 ps in place of 301 ps on ``disp_ready`` on
-  the grt-2 database) and would hide hold violations at the core's level.
-- The timing models list ``VDD`` and ``VSS`` as input pins without arcs.
+- Because the extraction rules of the kit hold one model, the two SPEF
+  files are the same and the corners differ only in their cell libraries.
+  The target refuses a database without detailed routes.
+- Each SDC is read at the slow corner after the extracted parasitics, with
+  propagated clocks. Each port delay then refers to the register clock pin
+  nearest the mean clock arrival of this layout (``-reference_pin``). The
+  written files therefore need nothing else, and they hold only for this
+  netlist. The source SDC, by contrast, selects its mode from
+  ``SIGNOFF_MODE`` and takes the mean arrival from ``sdc.tcl`` of the
+  sign-off tool.
+- Each corner is modelled in a session that loads only the cell libraries of
+  that corner. With both corners loaded, the fast model took the slow
+  clock-to-output delays (529 ps in place of 301 ps on ``disp_ready`` on the
+  grt-2 database) and would hide hold violations at the level of the core.
+- The timing models are written with ``MSU_SDC_VIEW=abstract``, which leaves
+  out ``set_driving_cell``, because ``write_timing_model`` adds the delay of
+  the driver to each arc, the clock insertion included. The drivers of the
+  core take its place. The models have propagated clocks and the derates of
+  the SDC, and list ``VDD`` and ``VSS`` as pins without arcs.
+- The SRAM and register-file macros have a single typical Liberty view, which
+  serves both corners with a 10% derate in place of 5%. The figures that
+  rest on it, timing through the macros, power and IR drop among them, are
+  estimates.
 
-The target uses four threads and one ``openroad`` session at a time. It
-fails if a view is missing or empty, if the pin order and the abstract
-disagree on the number of signal pins, or if a timing model has a pin count
-other than the abstract's. ``MSU_HANDOFF_ODB``, ``MSU_HANDOFF_GDS`` and
-``MSU_HANDOFF_DIR`` select other inputs and another output folder.
-``MSU_HANDOFF_PARASITICS=estimate`` writes the SPEF from global-route
-estimates, for a look at the views before detailed routing. Such views are
-not for hand-off, and without it the target refuses a database that has no
-detailed routes.
+The target fails if a view is missing or empty, if the pin order and the
+abstract disagree on the number of signal pins, or if a timing model has a
+pin count other than that of the abstract. The abstract and both timing
+models list 1,553 pins, which are the 1,551 signal pins and ``VDD`` and
+``VSS``.
+``MSU_HANDOFF_ODB``, ``MSU_HANDOFF_GDS`` and ``MSU_HANDOFF_DIR`` select other
+inputs and another output folder. ``MSU_HANDOFF_PARASITICS=estimate`` writes
+the SPEF from global-route estimates for a look at the views before detailed
+routing, and such views are not for hand-off.
 
-Status: ``make handoff`` has run on the final database and GDS of run eco-1
-(the ECO stage's ``build/flow/eco/results``). It wrote every file and passed
-its checks (1,553 pins, 1,551 of them signal pins, in the abstract and in
-both timing models) in about eight minutes. These views carry the open
-items of that run (signoff/pending), among them the IR drop at the register
-files and the missing buffers on ``scan_out[4]`` and ``scan_out[5]``. The
-abstract's channels over the reserved tracks have not been tried by a
-router at the core's level.
+``make handoff`` also writes ``brayer_msu_manifest.txt``, which names the run
+(``MSU_RUN_NAME``) and the commit that made the views, the source database
+and the SHA-256 sum of each view. The views handed over now were made from
+run eco-2 (``make handoff MSU_RUN_NAME=eco-2``), and every view was written
+and passed the target's own read-back checks.
 
-Outline and pins
-================
+Outline, pins and abstract
+==========================
 
-The outline is fixed since RTL freeze: die 118.962 by 177.390 um, core
-116.802 by 175.230 um with an inset of 1.08 um on every side.
+Outline
+-------
+
+The outline is fixed since RTL freeze. The die is 118.962 by 177.390 um, and
+the core is 116.802 by 175.230 um with an inset of 1.08 um on each side.
+
+Pins
+----
 
 .. list-table::
    :header-rows: 1
+   :widths: 10 30 8 10 42
 
-   * - edge
+   * - side
+     - ports
      - pins
      - layers
+     - placement
    * - west
-     - ``disp_uop`` in eight bands, micro-op 0 at the north end; in the middle
-       band ``disp_valid``, ``disp_ready``, ``core_rst_n``, ``rob_head``,
-       ``core_clk``, ``squash_valid``, ``squash_tag``
-     - M4 and M6, ``core_clk`` on M6
+     - ``core_clk``, ``core_rst_n``, ``disp_valid``, ``disp_ready``,
+       ``disp_uop``, ``rob_head``, ``squash_valid``, ``squash_tag``
+     - 535
+     - M4, M6
+     - ``disp_uop`` in eight bands of about 20.7 um, micro-op 0 at the north
+       end. A control band of 8 um between micro-ops 3 and 4 holds the other
+       ports, ``core_clk`` on M6.
    * - east
-     - ``steer_uop`` in the same eight bands, bit i of micro-op k at the height
-       of ``disp_uop`` bit i of micro-op k; ``steer_valid`` in the middle band
-     - M4 and M6
+     - ``steer_valid``, ``steer_uop``
+     - 641
+     - M4, M6
+     - ``steer_uop`` in the same bands, bit i of micro-op k at the height of
+       ``disp_uop`` bit i of micro-op k. ``steer_valid`` on M4 in the control
+       band.
    * - north
-     - ``rpt_valid``, ``rpt_data`` and ``credit_return`` grouped by slice, over
-       the eastern half
-     - M5 and M7
+     - ``rpt_valid``, ``rpt_data``, ``credit_return``
+     - 288
+     - M5, M7
+     - grouped by slice from 45% to 95% of the die width
    * - south
-     - ``scan_in[7:0]``, ``scan_out[7:0]`` and ``scan_en`` spread along the edge;
-       ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``,
-       ``scan_in[8]``, ``scan_out[8]`` in the south-east
-     - M5 and M7
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``ring_clk``, ``ring_rst_n``,
+       ``ring_in_*``, ``ring_out_*``
+     - 87
+     - M5, M7
+     - ``scan_in[k]`` (M5) and ``scan_out[k]`` (M7) for k = 0 to 7 at a
+       quarter and three quarters of the k-th eighth of the width,
+       ``scan_en`` (M5) near the middle. ``ring_clk`` (M7), ``ring_rst_n``,
+       ``scan_in[8]``, ``ring_in_*``, ``ring_out_*`` and ``scan_out[8]`` in
+       that order from 68% to 95% of the width.
 
-No pin sits on a reserved track. Every fifth track of M6 and M7, evenly spaced,
-is kept free of block wiring across the whole outline for the core's own
-routes over the block.
+Within a micro-op band the bits alternate between M4 (even bits) and M6 (odd
+bits). On the north and south edges the pins alternate between M5 and M7.
+Each pin is 0.2 um deep and one wire wide. It stands on a free track, with
+at least one track to its neighbour on the same layer, and no pin stands on
+a reserved track.
+
+The pin order (``brayer_msu_pins.csv``) is sorted by edge (west, east, north,
+south), then from south to north on the west and east edges and from west to
+east on the north and south edges. The edge of a pin is the die edge nearest
+its centre.
+
+Abstract
+--------
+
+- The signal pins stand on their side and layer as above, and ``VDD`` and
+  ``VSS`` on M9.
+- All layers that the block uses, M1 to M8, are obstructed over the whole
+  outline, not only over the wiring of the block.
+- On M6 and M7 a channel 0.096 um wide (one wire and its spacing to either
+  side) stays open along each reserved track.
+- M9 holds only the supply pins and has no obstruction.
+
+Tracks over the block
+---------------------
+
+Every fifth track of M6 and M7 on the kit's 0.064 um grid (track indices 4,
+9, 14 and so on) is reserved across the whole die for the routes of the core
+over the block. The block keeps its signal and clock wiring, its pins and its
+supply via stacks off these tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 18 14 12 22
+
+   * - layer
+     - direction
+     - reserved tracks
+     - of tracks
+     - pitch (um)
+     - first track (um)
+   * - M6
+     - horizontal, west to east
+     - 554
+     - 2,772
+     - 0.32
+     - 0.272 above the south die edge
+   * - M7
+     - vertical, south to north
+     - 371
+     - 1,859
+     - 0.32
+     - 0.272 east of the west die edge
+
+The floorplan log prints the counts (``Reserved 554 of 2772 M6 tracks``) and
+the hand-off prints them again (``Abstract: M6 open over 554 reserved
+tracks``).
+
+Clocks and port budgets
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 12 12 40
+
+   * - clock
+     - pin
+     - func (ps)
+     - shift (ps)
+     - tree
+   * - ``core_clk``
+     - middle of the west edge, M6
+     - 1,250
+     - 10,000
+     - root buffer in the centre of the core, trunk on M6 and M7 off the
+       reserved tracks, leaves on M2 to M5. The macros are leaves of the
+       register tree. Skew must stay under 80 ps.
+   * - ``ring_clk``
+     - south edge, in the south-east, M7
+     - 10,000
+     - 10,000
+     - local to the south-east, driving the ring node, the ring registers
+       and the ring side of the crossings
+
+The two clocks are asynchronous. The SDC sets an uncertainty of 38 ps for
+setup and 8 ps for hold, and derates cells and nets by 5% early and late
+(10% on the macros). In the modes func and shift its only exceptions are
+the crossings between the clocks. They are bounded by ``set_max_delay 1250
+-ignore_clock_latency`` and have ``set_false_path -hold``, both in both
+directions. The
+configuration bundle and the counter snapshot are held stable under a
+request and acknowledge handshake while the other side captures them.
+
+The insertion delay of ``core_clk`` from its pin to the port registers is
+364 ps on average at the slow corner, 266 ps at the typical and 211 ps at the
+fast one, with 18 ps between the earliest and the latest port register at the
+slow corner (sign-off run eco-2a, same layout as eco-2). The timing models carry
+it as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
+``core_clk`` pin, and the layout check (``checks/check_layout.py``, skew)
+prints the mean, earliest and latest register arrival at the slow corner.
+
+The external delays below count from the mean clock arrival at the port
+registers of the block, not from the clock pin. They are the budgets of the
+Brayer-MSU block implementation specification (Floorplan and interfaces),
+as set in ``constraints/brayer_msu.sdc``. The minimum delay is 0 on all
+ports. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 10 fF,
+except in the timing models, which have no driving cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 12 8 14 14
+
+   * - side
+     - ports
+     - clock
+     - dir
+     - func (ps)
+     - shift (ps)
+   * - west
+     - ``disp_valid``, ``disp_uop``, ``rob_head``, ``core_rst_n``
+     - core_clk
+     - in
+     - 500
+     - 4,000
+   * - west
+     - ``disp_ready``, ``squash_valid``, ``squash_tag``
+     - core_clk
+     - out
+     - 560
+     - 4,000
+   * - east
+     - ``steer_valid``, ``steer_uop``
+     - core_clk
+     - out
+     - 680
+     - 4,000
+   * - north
+     - ``rpt_valid``, ``rpt_data``, ``credit_return``
+     - core_clk
+     - in
+     - 625
+     - 4,000
+   * - south
+     - ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``
+     - ring_clk
+     - in
+     - 4,000
+     - 4,000
+   * - south
+     - ``ring_out_valid``, ``ring_out_data``
+     - ring_clk
+     - out
+     - 4,000
+     - 4,000
+   * - south
+     - ``scan_in[7:0]``
+     - core_clk
+     - in
+     - 625
+     - 4,000
+   * - south
+     - ``scan_out[7:0]``
+     - core_clk
+     - out
+     - 680
+     - 4,000
+   * - south
+     - ``scan_in[8]``
+     - ring_clk
+     - in
+     - 625
+     - 4,000
+   * - south
+     - ``scan_out[8]``
+     - ring_clk
+     - out
+     - 680
+     - 4,000
+   * - south
+     - ``scan_en``
+     - both
+     - in
+     - 625, held at 0
+     - 4,000, held at 1
+
+The output registers sit within a few micrometres of the east edge, because
+the east output has the tightest budget. In run eco-2 every port meets its
+budget. The worst output path has +327 ps of setup slack at the slow corner
+(``steer_uop[2]``) and +46 ps of hold slack at the fast one
+(``steer_uop[492]``), and no input path is worse than the block's worst setup
+path of +14.3 ps, which is internal.
+
+Resets and obligations of the environment
+=========================================
+
+Both resets are active low and synchronous to their own clock, and act at
+each edge at which they are sampled low, so one such edge is enough. Because
+they are timed as inputs of their clock domain (see the table above), the
+core must deliver each one synchronized to its clock. Either domain can be
+reset while the other runs, and the interface specification requires no order
+between the two. ``core_rst_n`` must be asserted together with the reset of
+the clusters, so that no cluster holds micro-ops or owes credits across a
+core reset. The details are in the interface specification
+(doc/interface.rst, Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - reset
+     - what the block does
+     - ports
+   * - ``core_rst_n``
+     - Empties the pipeline (groups in it never leave), sets the credit
+       counts to ``CLUSTER_CREDITS`` (64), empties the update queue,
+       clears the valid state of the tables, sets the four counters to 0
+       and the core copy of the configuration to the register defaults.
+       The ring values then arrive within 16 ``ring_clk`` cycles.
+     - Core inputs are ignored, and ``disp_ready``, ``squash_valid`` and
+       ``steer_valid`` are 0 from the first reset edge on. Reports and
+       credits presented at the first edge at which the reset is sampled
+       high are taken, and ``disp_ready`` is 1 in the cycle after it. The
+       ring ports are unaffected.
+   * - ``ring_rst_n``
+     - Sets the ring registers to their defaults, clears
+       ``ring_out_valid``, sets the counter snapshot to 0 and returns the
+       ring side of both handshakes to idle. Frames in the ring register
+       are lost. The core side keeps its configuration until the defaults
+       arrive within 16 ``ring_clk`` cycles.
+     - Ring inputs are ignored and ``ring_out_valid`` is 0 from the first
+       reset edge on. A frame presented at the first edge at which the
+       reset is sampled high is taken. The core ports are unaffected.
+
+The environment must also meet the following (doc/interface.rst,
+Obligations of the environment).
+
+- Each cluster returns one credit for every micro-op that the block sent to
+  it, discarded and flushed ones included. ``credit_return[3k+2:3k]``
+  carries 0 to 7 credits of cluster k a cycle, and any excess over seven is
+  carried into later cycles (doc/interface.rst, Formats, Credit return).
+- The block has no flush input, so groups in its pipeline at a squash still
+  leave east. The receivers discard the micro-ops of groups dispatched before
+  the squash.
+- The ROB ignores a ``squash_tag`` outside its current head-to-tail range,
+  because a later request may name a micro-op that an earlier one has
+  already squashed (doc/interface.rst, Training, Squash merge).
+- The request for a report taken at edge r is on ``squash_valid`` in the
+  cycle after edge r+1. The ROB does not retire a reported load until the
+  request that covers it has been taken.
+- Rename puts at most four loads or stores in one group and allocates
+  load-queue slots in order, modulo 128.
+- A slice reports only loads that this block sent, with their ``lsq_slot``
+  and ``rob_tag`` as dispatched.
+- The predicted store tag is a hint. The receivers use it only to schedule
+  and forward speculatively, and verify the forwarded values
+  (doc/interface.rst, Result stage, Forward hint).
+- Each unit on the ring decrements ``hop`` once, modulo 128, whether it
+  answered the frame or not, and an answered frame leaves with ``hop`` 127.
+  A chain holds at most 96 units. The ring controller addresses unit k,
+  counted from 0 at its output, with ``hop`` k, and from a chain of N units
+  the frame comes back with ``hop`` (k - N) mod 128 (doc/interface.rst,
+  Register ring, Frame handling).
+- ``scan_en`` is 0 in functional operation.
+
+Scan
+====
+
+Scan is full. Every flop is the scan flop ``SDFH`` (x1 to x4), whose only
+output is QN, so every stage inverts. A chain of odd length has an inverter
+ahead of ``scan_out``, so each chain passes its input unchanged after its
+length in shift cycles. The macros are not in the chains. The lengths below
+are those of run grt-3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 16 32
+
+   * - chain
+     - clock
+     - flops
+     - inverter
+     - ports
+   * - 0 to 3
+     - core_clk
+     - 877 each
+     - yes
+     - ``scan_in[k]``, ``scan_out[k]``
+   * - 4 and 5
+     - core_clk
+     - 878 each
+     - no
+     - ``scan_in[k]``, ``scan_out[k]``
+   * - 6 and 7
+     - core_clk
+     - 877 each
+     - yes
+     - ``scan_in[k]``, ``scan_out[k]``
+   * - 8
+     - ring_clk
+     - 207
+     - yes
+     - ``scan_in[8]``, ``scan_out[8]``
+
+- No chain crosses a clock domain.
+- Each ``scan_in`` and ``scan_out`` port has its own buffer at its pin.
+- The clock gates take ``scan_en`` on their test enable, and all gated
+  clocks therefore run during shift.
+- In shift mode ``scan_en`` is held at 1 and both clocks run at 100 MHz,
+  with 4 ns of external delay on all ports. One load of the longest chain
+  takes 878 cycles, or 8.78 us.
+- In func mode ``scan_en`` is held at 0, and the scan ports have the
+  tightest side budgets (625 ps in, 680 ps out).
+- The chains are stitched after global placement and stitched again by
+  leaf net once the clock tree is built. The chain report in
+  ``build/flow/objects/scan_chains.txt`` gives the order, and the scan shift
+  check (``make scan-shift``) shifts through all nine chains on the netlist.
 
 Power
 =====
 
-``VDD`` and ``VSS`` are pins on M9. The block's grid is M1 and M2 rails,
-M5 straps, and an M8 and M9 mesh, with no M6 or M7 straps. The static drop
-limit of 3% per rail is shared between the block and the core's grid, because
-the two drops add; the block's own drop is measured by sign-off with the
-supply fed at its M9 pins, and the core must keep its own part within what is
-left.
+``VDD`` and ``VSS`` are pins on M9, vertical straps 1.6 um wide with a
+VDD and VSS pair at a pitch of 10.88 um. Below them the grid has an M8
+mesh, M5 straps and M1 and M2 rails. M6 and M7 carry no straps, only
+single-cut via stacks between M5 and M8, which stand off the reserved
+tracks.
 
-Clocks, reset and scan
-======================
+Static IR drop must stay under 3% per rail at the typical corner, which is
+21 mV of the 0.7 V supply. Because the drops of the block grid and the
+chip grid add, the block takes 8 mV of the budget and leaves 13 mV to the
+grid of the chip from its bumps to the M9 pins of the block (doc/plan.rst, Power
+grid). Sign-off measures the drop of the block with the supply fed at its M9
+pins.
 
-``core_clk`` enters in the middle of the west edge and ``ring_clk`` in the
-south-east. The two clocks are asynchronous. Both resets are synchronous to
-their own clock and active low, so the core must deliver them already
-synchronized. In scan shift mode ``scan_en`` is 1 and both clocks run at
-100 MHz. Chains 0 to 7 are clocked by ``core_clk`` and chain 8 by ``ring_clk``;
-each chain passes its input to its output without inversion after exactly its
-length in shift cycles.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 15 15
+
+   * - segment
+     - budget (mV)
+     - VDD
+     - VSS
+   * - chip grid, bumps to the M9 pins of the block
+     - 13
+     - not in this block
+     - not in this block
+   * - block grid, M9 pins to the worst cell or macro pin
+     - 8
+     - 8.2 (1.18%)
+     - 6.0 (0.86%)
+   * - total per rail
+     - 21
+     -
+     -
+
+The power of the block is 67.9 mW (run eco-2). Sign-off takes its activity from
+the ``workload`` run of the testbench (``signoff/brayer_msu.toml``,
+``[power] workload = "test=workload"``). In that run rename offers a group
+in each cycle with 95% of the micro-ops valid, 30% of them loads and 20%
+stores. The slices report about 60 times in a thousand cycles, 10% of them
+misforwards, the clusters return credits after 3 to 5 cycles, and the
+periodic clear runs once in 256 cycles. Like the drop, the power figure is
+an estimate.
+
+Known limits and open items
+===========================
+
+The block is not signed off. The figures below come from run eco-2, and every
+item that remains open stands in ``signoff/pending``.
+
+- Hold misses by 1.3 ps at the fast corner on one scan link
+  (``u_dispatch.group[340]`` to ``u_stage2.data_out[209]``), in modes func
+  and shift. The path is inside the block and does not touch a port.
+- The clock slew at the registers of the 133 clock gates that drive their
+  registers directly is 121 ps at the typical corner, against the sign-off
+  limit of 60 ps. Port-register skew and the block's port budgets are met.
+- The project's clock-layer check fails: 242 leaf clock shapes lie on M6 and
+  M7, and 42 trunk nets have lower-layer jogs over 1 um. No wire of the block
+  lies on a reserved track.
+- The block's VDD drop is 8.2 mV, 0.2 mV over its share of the chip's budget
+  (doc/plan.rst, Power grid), at one clock buffer on the north edge.
+- Timing through the macros, power and IR drop rest on typical-only macro
+  views and are estimates.
+- The sign-off DRC deck ran on 44 of the die's 216 windows, and the open
+  channels of the abstract over the reserved tracks have not been tried by a
+  router at the level of the core.

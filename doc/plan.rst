@@ -327,7 +327,9 @@ removed, the gate is sized for its load (``ICGx1`` up to 16 registers, then
 ``ICGx2`` to ``ICGx5``), and it moves to the net above its leaf buffer, where
 it takes the place of a leaf buffer. Any latency balance for the branch goes
 ahead of the gate's clock pin. Only the six gates of 512 registers or more
-have a tree below them. Port registers sit beside their pins, so their clock
+have a tree below them. In run eco-2 these sizes gave 121 ps of clock slew at
+the typical corner on 2,154 register clock pins, against the sign-off limit
+of 60 ps, so the sizing is open. Port registers sit beside their pins, so their clock
 arrival stays close to the tree's mean as the sign-off requires of port
 paths.
 
@@ -386,21 +388,24 @@ the block's pins the other 13 mV.
 
    * - segment
      - budget (mV)
-     - estimate (mV)
+     - measured (mV)
    * - chip grid, bumps to the block's M9 pins
      - 13
      - not in this block
    * - block grid, M9 pins to the worst cell or macro pin
      - 8
-     - 7.5 VDD, 5.8 VSS
+     - 8.2 VDD, 6.0 VSS
    * - total per rail
      - 21
      -
 
-The estimate is run pdn-1, the present grid on the eco-1 routing, so it is an
-estimate until the next routed run, and it rests on the macros' typical-only
-views. The macros draw 8 x 3.49 + 4 x 4.94 = 47.7 mW of the
-67.1 mW that run eco-1 reported for the workload.
+The measured drop is from the sign-off run eco-2 on the routed block, with
+the macros' typical-only views, so it is an estimate. The worst VDD node is
+the clock buffer of a register file at the north edge, 0.2 mV over the
+block's share, while the whole drop stays at 1.18% of the 3%. Run pdn-1 had
+estimated 7.5 mV on the eco-1 routing. The macros draw
+8 x 3.49 + 4 x 4.94 = 47.7 mW of the 67.9 mW that run eco-2 reported for the
+workload.
 
 Manufacturability rules
 =======================
@@ -556,12 +561,13 @@ lifts that for ``SDFH`` and ``ICGx1`` only.
   follow one another, because a link between two leaf nets sees their skew
   and needs a hold delay cell. The chain report that the scan shift check
   reads is written again with the new order.
-* Every ``scan_in`` and ``scan_out`` port has its own buffer at its pin,
-  marked don't-touch, so that no repair removes it.
+* Every ``scan_in`` and ``scan_out`` port has its own buffer at its pin. The
+  RTL ties ``scan_out`` low and reads no ``scan_in``, so the flow's port
+  buffering gives them none.
 * Every clock gate takes ``scan_en`` on its test enable, so every gated clock
   runs during shift.
 * In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. One load of
-  the longest chain takes about 750 x 10 ns = 7.5 us.
+  the longest chain takes 878 x 10 ns = 8.8 us.
 * The macros are not in the chains.
 
 Flow stages

@@ -10,45 +10,53 @@ is one flat level, `brayer_msu`, in the ASAP7 kit at 800 MHz, with twelve
 macros: eight `fakeram7_256x32` (store-set ID table and slice predictor, four
 copies each) and four `fakeregfile_32x46` (in-flight load table).
 
-<img src="runs/eco-1.png" width="240" alt="brayer_msu routed">
+<img src="runs/route-2.png" width="240" alt="brayer_msu routed">
 
-*The routed block (run eco-1): SRAM pairs along the north and south edges,
-in-flight load table in the north-east.*
+*The routed block (run route-2), drawn for reading: macros in grey, M6 and M7
+wiring in blue, the clock trunk in red. SRAM pairs stand along the north and
+south edges, the in-flight load table in the north-east.*
 
 ## Status
 
-Not signed off. The block is routed to GDS with no router violation, and a
-whole `signoff` run on that GDS (run eco-1) ends in SIGNOFF OPEN: 26 checks
-pass, and the IR drop and one electrical item (port buffers) are open. RTL
-freeze is declared on the RTL of commit 22a2cc2, and the outline is fixed
-(core 116.802 x 175.230 um, die 118.962 x 177.390 um). The figures below come
-from the RTL of 22a2cc2 and the flow of commit a5ddb53 unless the table says
-otherwise. Open items stand in [signoff/pending](signoff/pending), and the
-project's clock-layer check fails as listed there.
+Not signed off. The closure run (route-2, sign-off run eco-2) routes to GDS
+with no router violation and meets setup before any ECO, and the IR drop and
+port buffers of eco-1 are closed. Open items, each in
+[signoff/pending](signoff/pending): hold misses by 1.3 ps on one scan link at
+FF, the clock slew at the registers of the 133 clock gates that drive their
+registers directly is 121 ps against 60 ps, and the project's clock-layer
+check fails. RTL freeze is on the RTL of commit 22a2cc2, and the outline is
+fixed (core 116.802 x 175.230 um, die 118.962 x 177.390 um). The figures below
+come from that RTL and the flow of commit 51822d1 with the ECO stage of
+commit 33df7d9 unless the table says otherwise.
 
 | target (from the specification) | measured | run |
 |---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, extracted | +16.2 ps, every mode and corner | eco-1 (signoff) |
-| hold at SS and at FF | +10.4 ps worst (FF); +35.4 ps at SS in the flow's final report | eco-1 (signoff) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, extracted | +14.3 ps in every mode, before any ECO | route-2, eco-2 (signoff) |
+| hold at SS and at FF | -1.3 ps at FF on one scan link (1 of 15,153 endpoints); +9.8 ps at SS | eco-2 (signoff), open |
 | latency west input register to east output register, at most 6 cycles | 5 cycles, asserted on every group | bench |
 | one group a cycle, less two input cycles per training update | 2,400 cycles, 2,042 groups, 179 updates: input slack 0 (goal at least 0) | bench workload |
-| about 48,000 cells, 64 to 128 last-store entries | 48,707 synthesized cells at `LFST_ENTRIES` 112; 56,730 after the tree and repair | eco-1 |
-| outline 1.5 times as tall as wide at 48% | core 116.802 x 175.230 um at 48.0%, fixed at freeze | place-3 |
-| skew within core_clk under 80 ps | 46.8 ps spread of register and macro clock arrivals | eco-1 (own check) |
-| SLVT at most 25% of cells | 10.0% | eco-1 |
-| static IR drop under 3% per rail | 16.7% (VDD) and 11.4% (VSS) at the register-file macros; 2.2% elsewhere | eco-1 (signoff), open |
-| no block wire on reserved tracks | no signal or clock shape on a reserved M6 or M7 track | eco-1 (own check) |
-| clock trunk on M6 and M7, leaves on M2 to M5 | one leaf net with 18 shapes on M6, and 134 gated-branch nets with lower-layer jogs over 1 um | eco-1 (own check), open |
-| placement padding through routing | one site on both sides of every cell with six or more signal pins | eco-1 (own check) |
-| a buffer at every switching port | `scan_out[4]` and `scan_out[5]` have none | eco-1 (signoff), open |
-| DRC and LVS | router: 0 violations; drc (44 of 216 windows, stock rules aside) and lvs pass | eco-1 (signoff) |
-| testbench coverage and mutants | coverage and mutants pass; one mutant survives (clear timer, `remaining != 0` stuck at 1) | eco-1 (signoff) |
-| bench on gates, equivalence, crossings, netlist structure | pass on the synthesized and final netlists | eco-1 (signoff) |
-| scan shift through every chain, four-state reset check | 9 of 9 chains; no unknown control output after reset | eco-1 (own checks) |
+| about 48,000 cells, 64 to 128 last-store entries | 48,707 synthesized cells at `LFST_ENTRIES` 112; 53,025 after the tree and repair | route-2 |
+| outline 1.5 times as tall as wide at 48% | core 116.802 x 175.230 um at 48.0%, fixed at freeze; die area 21,103 um2 | route-2 (signoff goals) |
+| skew within core_clk under 80 ps | 52.6 ps spread of register and macro clock arrivals | eco-2 (own check) |
+| clock slew at the registers, at most 60 ps (sign-off) | 121.4 ps on 2,154 register clock pins below directly driving clock gates | eco-2 (signoff), open |
+| SLVT at most 25% of cells | 10.5% | eco-2 |
+| static IR drop under 3% per rail | 1.18% (VDD, 8.2 mV) and 0.86% (VSS, 6.0 mV), estimate | eco-2 (signoff) |
+| no block wire on reserved tracks | no signal or clock shape on a reserved M6 or M7 track | eco-2 (own check) |
+| clock trunk on M6 and M7, leaves on M2 to M5 | 242 leaf shapes on M6 and M7, and 42 trunk nets with lower-layer jogs over 1 um | eco-2 (own check), open |
+| placement padding through routing | one site on both sides of every cell with six or more signal pins | eco-2 (own check) |
+| a buffer at every switching port | every port, `scan_in` and `scan_out` included | eco-2 (signoff) |
+| DRC and LVS | router: 0 violations; drc (44 of 216 windows, stock rules aside) pass; lvs see below | eco-2 (signoff) |
+| testbench coverage and mutants | coverage 100% lines and branches; mutants 96.7%, one survivor (clear timer, `remaining != 0` stuck at 1), which the timer's unit bench catches (`make timer-mutant-case`) | eco-2 (signoff) |
+| bench on gates, equivalence, crossings, netlist structure | pass on the synthesized and final netlists | eco-2 (signoff) |
+| scan shift through every chain, four-state reset check | 9 of 9 chains; no unknown control output after reset | eco-2 (own checks) |
+| power | 67.9 mW on the workload, estimate | eco-2 (signoff) |
 
 Figures that rest on the typical-only SRAM and register-file views, power and
 IR drop among them, are estimates. Every run is recorded in
-[runs/runs.rst](runs/runs.rst).
+[runs/runs.rst](runs/runs.rst). A CI rehearsal of `.ci/run` at commit 872a318
+in a fresh clone with an empty HOME passed in about 40 minutes, at low
+priority beside the route-2 run. `make signoff` has not yet been run end to
+end from a clean checkout on this flow; the stages were run one by one.
 
 ## Tools
 
