@@ -47,3 +47,13 @@ eco-2): scan shift 9 of 9 chains, four-state reset pass, floorplan check
 70 of 70, core_clk skew 52.6 ps, SLVT 10.5%, reserved tracks clean, padding
 held, and every bad-input case failing as it should. The clock-layer items
 fail (see signoff/pending).
+
+Second sign-off pass (eco-2), with the supply-via guard: routing and lvs
+pass, and the items that stay open are exactly those in signoff/pending::
+
+    PASS  electrical   13 of 13 items passed
+    OPEN  slack        34 of 36 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    OPEN  clocks       14 of 16 items passed
+    PASS  power, drc, mutants, gatesim, coverage, equiv, rtl, bench and the rest

@@ -45,7 +45,7 @@ commit 33df7d9 unless the table says otherwise.
 | clock trunk on M6 and M7, leaves on M2 to M5 | 242 leaf shapes on M6 and M7, and 42 trunk nets with lower-layer jogs over 1 um | eco-2 (own check), open |
 | placement padding through routing | one site on both sides of every cell with six or more signal pins | eco-2 (own check) |
 | a buffer at every switching port | every port, `scan_in` and `scan_out` included | eco-2 (signoff) |
-| DRC and LVS | router: 0 violations; drc (44 of 216 windows, stock rules aside) pass; lvs see below | eco-2 (signoff) |
+| DRC and LVS | router: 0 violations; drc (44 of 216 windows, stock rules aside) and lvs pass | eco-2 (signoff) |
 | testbench coverage and mutants | coverage 100% lines and branches; mutants 96.7%, one survivor (clear timer, `remaining != 0` stuck at 1), which the timer's unit bench catches (`make timer-mutant-case`) | eco-2 (signoff) |
 | bench on gates, equivalence, crossings, netlist structure | pass on the synthesized and final netlists | eco-2 (signoff) |
 | scan shift through every chain, four-state reset check | 9 of 9 chains; no unknown control output after reset | eco-2 (own checks) |
