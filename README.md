@@ -20,7 +20,8 @@ south edges, the in-flight load table in the north-east.*
 
 Not signed off. The closure run (route-2, sign-off run eco-2) routes to GDS
 with no router violation and meets setup before any ECO, and the IR drop and
-port buffers of eco-1 are closed. Open items, each in
+port buffers of eco-1 are closed. The whole `signoff` run on the eco-2 GDS
+ends in SIGNOFF OPEN: 26 checks pass, and slack and clocks are open. Open items, each in
 [signoff/pending](signoff/pending): hold misses by 1.3 ps on one scan link at
 FF, the clock slew at the registers of the 133 clock gates that drive their
 registers directly is 121 ps against 60 ps, and the project's clock-layer
