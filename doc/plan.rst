@@ -320,18 +320,25 @@ to. Skew within ``core_clk`` must stay under 80 ps.
 
 Clock gates use ``ICGx1_ASAP7_75t_R`` behind ``msu_clock_gate``. One gate
 serves each payload stage of the delay line, and one each group of
-last-store entries. A gate with up to 64 registers (133 of the 139 gates)
-drives them itself, so that its output is a leaf net and no short trunk net
-hangs below it. After the tree is built, the buffers below such a gate are
-removed, the gate is sized for its load (``ICGx1`` up to 16 registers, then
-``ICGx2`` to ``ICGx5``), and it moves to the net above its leaf buffer, where
-it takes the place of a leaf buffer. Any latency balance for the branch goes
-ahead of the gate's clock pin. Only the six gates of 512 registers or more
-have a tree below them. In run eco-2 these sizes gave 121 ps of clock slew at
-the typical corner on 2,154 register clock pins, against the sign-off limit
-of 60 ps, so the sizing is open. Port registers sit beside their pins, so their clock
-arrival stays close to the tree's mean as the sign-off requires of port
-paths.
+last-store entries. Every gate drives its registers itself, so that its
+output is a leaf net and no short trunk net hangs below it.
+
+* Before the tree is built, a gate with more than 16 registers, or with
+  registers spread over more than 20 um of half perimeter, is cloned. Its
+  registers are split by bisection of their locations, and each group beyond
+  the first gets a clone of the gate at its centre, on the same clock, enable
+  and test enable.
+* After the tree is built, the buffers below each gate are removed, and the
+  gate moves to the net above its leaf buffer, where it takes the place of a
+  leaf buffer. Any latency balance for the branch goes ahead of the gate's
+  clock pin.
+* Each gate is sized by its register count (``ICGx2`` up to 4, ``ICGx4`` up
+  to 8, ``ICGx5`` up to 16), so that the clock slew at its registers stays
+  under the sign-off's 60 ps at the typical corner. ``ICGx1`` gave 121 ps on
+  12 registers in run eco-2.
+
+Port registers sit beside their pins, so their clock arrival stays close to
+the tree's mean as the sign-off requires of port paths.
 
 The ``ring_clk`` tree is local to the south-east and drives only the ring
 node, the ring registers and the ring side of the crossings.
@@ -558,9 +565,12 @@ lifts that for ``SDFH`` and ``ICGx1`` only.
 * The chains are stitched after global placement, in placement order, and
   balanced to about 880 flops each on ``core_clk``. Once the clock tree is
   built, each chain is stitched again so that the flops of one leaf net
-  follow one another, because a link between two leaf nets sees their skew
-  and needs a hold delay cell. The chain report that the scan shift check
-  reads is written again with the new order.
+  follow one another, because a link between two leaf nets sees their skew.
+  Each link that still joins two leaf nets gets a delay cell
+  (``HB4xp67``) at once, because the only hold miss of run eco-2 was such a
+  link, which lost 14.8 ps from global route to the extracted layout. The
+  chain report that the scan shift check reads is written again with the new
+  order.
 * Every ``scan_in`` and ``scan_out`` port has its own buffer at its pin. The
   RTL ties ``scan_out`` low and reads no ``scan_in``, so the flow's port
   buffering gives them none.

@@ -93,13 +93,18 @@ dict for {macro entries} $macro_pins {
 }
 
 # GATED BRANCHES AS LEAVES
-# A clock gate with up to 64 registers drives them itself, so that its output
-# is a leaf net on M2 to M5 and no short trunk net hangs below it. The tree
-# builder's buffers and dummy loads below the gate are removed, the gate is
-# sized for its load, and it moves up to the net above its leaf buffer, where
-# it stands in for a leaf buffer of the same depth.
+# Every clock gate drives its registers itself (at most 16 since the gates
+# were cloned before the tree), so that its output is a leaf net on M2 to M5
+# and no short trunk net hangs below it. The tree builder's buffers and dummy
+# loads below a gate are removed, the gate is sized for its load so that the
+# clock slew at its registers stays under 60 ps at the typical corner (ICGx1
+# gave 121 ps on 12 registers in run eco-2), and it moves up to the net above
+# its leaf buffer, where it stands in for a leaf buffer of the same depth.
 set db [ord::get_db]
-set gate_sizes {16 ICGx1_ASAP7_75t_R 24 ICGx2_ASAP7_75t_R 32 ICGx3_ASAP7_75t_R 48 ICGx4_ASAP7_75t_R 64 ICGx5_ASAP7_75t_R}
+# Gate size by register count. With one size step less, 11 of 548 gates
+# reached 60 to 100 ps at the slow corner in a trial at the tree, so the
+# groups are also split by spread and the gates are a step larger.
+set gate_sizes {4 ICGx2_ASAP7_75t_R 8 ICGx4_ASAP7_75t_R 16 ICGx5_ASAP7_75t_R}
 set flattened 0
 set lifted 0
 foreach gate [$block getInsts] {
@@ -128,7 +133,7 @@ foreach gate [$block getInsts] {
       lappend pending $next
     }
   }
-  if {$inverted || [llength $sinks] > 64} continue
+  if {$inverted || [llength $sinks] > 16} continue
 
   foreach sink $sinks {
     $sink disconnect
@@ -202,6 +207,10 @@ proc net_driven_by {cell} {
   return ""
 }
 
+# A link between two leaf nets gets a delay cell of its own: the only hold
+# miss of route-2 was such a link, which lost 14.8 ps from global route to
+# the extracted layout.
+set link_delay [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
 set links_before 0
 set links_after 0
 set orphans 0
@@ -265,11 +274,16 @@ for {set index 0} {$index < 9} {incr index} {
   $end_sink disconnect
   set previous ""
   foreach flop $order {
+    if {$previous ne "" && [[$previous findITerm CLK] getNet] ne [[$flop findITerm CLK] getNet]} {
+      set delay [odb::dbInst_create $block $link_delay "scan_link_delay_[incr links_after]"]
+      [$delay findITerm A] connect $source
+      set source [odb::dbNet_create $block "scan_link_delayed_$links_after"]
+      [$delay findITerm Y] connect $source
+      $delay setLocation {*}[$flop getLocation]
+      $delay setPlacementStatus PLACED
+    }
     [$flop findITerm SI] connect $source
     set source [[$flop findITerm QN] getNet]
-    if {$previous ne ""} {
-      if {[[$previous findITerm CLK] getNet] ne [[$flop findITerm CLK] getNet]} { incr links_after }
-    }
     set previous $flop
   }
   $end_sink connect $source
@@ -301,7 +315,7 @@ for {set index 0} {$index < 9} {incr index} {
 set channel [open $::env(OBJECTS_DIR)/scan_chains.txt w]
 puts $channel [join $chain_lines \n]
 close $channel
-utl::info FLW 967 "Scan links between leaf nets: $links_before before, $links_after after restitching, $orphans link buffers removed"
+utl::info FLW 967 "Scan links between leaf nets: $links_before before, $links_after after restitching (each with a delay cell), $orphans link buffers removed"
 
 detailed_placement
 

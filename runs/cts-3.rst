@@ -1,0 +1,41 @@
+cts-3: clock gate cloning and sizing, judged at the tree
+========================================================
+
+Run eco-2 missed the sign-off's clock slew limit (121 ps at the typical
+corner against 60 ps) at the registers of the clock gates that drive their
+registers directly, and one scan link between two gated trees missed hold
+by 1.3 ps. Three trials of the tree stage started from the route-2
+placement (``build/flow/results/3_place.odb``) in a separate work folder.
+Each was judged by the worst clock slew at the slow corner, with placement
+parasitics, over every register clock pin below a clock gate (5,813 pins).
+The slow corner is used because the flow loads no typical libraries, and
+its slews are the larger.
+
+Common to the three: gates with more than 16 registers are cloned by
+location before the tree (27 gates, 409 clones), every gate then drives its
+registers directly, and each scan link between two leaf nets gets a
+``HB4xp67`` delay cell (977 links).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - gate sizes
+     - gates by worst slew at SS
+     - setup / hold after repair (ps)
+   * - a
+     - by register count: ICGx1 to 4, ICGx3 to 8, ICGx4 to 12, ICGx5 to 16
+     - 537 under 60 ps, 11 at 60 to 100 ps (worst 99.7)
+     - +50.4 / +20.8 (SS), +12.1 (FF)
+   * - b
+     - by estimated load, 5 fF a drive step
+     - most ICGx2 and ICGx3, 113 gates at 60 ps or more (worst 89.8)
+     - +56.3 / +31.7 (SS), +14.6 (FF)
+   * - c
+     - by register count a step larger (ICGx2 to 4, ICGx4 to 8, ICGx5 to 16),
+       groups also split above 20 um of half perimeter
+     - see below
+     - see below
+
+The load estimate of trial b undersized the gates, so it was dropped. The
+flow now uses the sizing and grouping of trial c.
