@@ -33,9 +33,17 @@ registers directly, and each scan link between two leaf nets gets a
      - +56.3 / +31.7 (SS), +14.6 (FF)
    * - c
      - by register count a step larger (ICGx2 to 4, ICGx4 to 8, ICGx5 to 16),
-       groups also split above 20 um of half perimeter
-     - see below
-     - see below
+       groups also split above 20 um of half perimeter (92 gates, 648 clones)
+     - all 787 gates under 60 ps (worst 50.7)
+     - +53.0 / +32.8 (SS), +8.5 (FF)
 
 The load estimate of trial b undersized the gates, so it was dropped. The
-flow now uses the sizing and grouping of trial c.
+flow now uses the sizing and grouping of trial c. Trial c has 54,773 cells
+after repair (52,696 at the same stage of route-2) and 1,222 scan links
+between leaf nets, each with its delay cell.
+
+Not yet known: the slew at the typical corner with extracted parasitics,
+which the sign-off judges, hold at the fast corner after global route (the
+tree's repair left +8.5 ps against the 15 ps margin), the clock-layer check
+on the routed nets, and the route time. These need the next run from the
+tree on.
