@@ -140,3 +140,13 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 0 router violations, drc pass
      - 7,226 cell area, 10.5% SLVT
      - `eco-2 <eco-2.rst>`_
+   * - cts-3
+     - 22a2cc2 (flow 9088508)
+     - clock tree and repair, three trials from the route-2 placement
+     - +53.0 (trial c)
+     - 0
+     - +32.8 (SS), +8.5 (FF)
+     - n/a
+     - n/a
+     - 7,634 cell area, 54,773 cells; gated clock slew at SS 50.7 ps
+     - `cts-3 <cts-3.rst>`_
