@@ -28,7 +28,11 @@ registers directly is 121 ps against 60 ps, and the project's clock-layer
 check fails. RTL freeze is on the RTL of commit 22a2cc2, and the outline is
 fixed (core 116.802 x 175.230 um, die 118.962 x 177.390 um). The figures below
 come from that RTL and the flow of commit 51822d1 with the ECO stage of
-commit 33df7d9 unless the table says otherwise.
+commit 33df7d9 unless the table says otherwise. The flow at the head of the
+repository also clones and sizes the clock gates and puts a delay cell on
+every scan link between leaf nets (run cts-3, judged at the clock tree only:
+worst gated clock slew 50.7 ps at the slow corner); no routed run has these
+changes yet.
 
 | target (from the specification) | measured | run |
 |---|---|---|
