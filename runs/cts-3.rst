@@ -47,3 +47,13 @@ which the sign-off judges, hold at the fast corner after global route (the
 tree's repair left +8.5 ps against the 15 ps margin), the clock-layer check
 on the routed nets, and the route time. These need the next run from the
 tree on.
+
+Global route of trial c, in the same work folder::
+
+    5_1_grt: slow   setup wns     51.2 tns        0.0  hold wns     39.7 tns        0.0 (ps)
+    5_1_grt: fast   setup wns    362.5 tns        0.0  hold wns     13.5 tns        0.0 (ps)
+    5_1_grt: cells 56022  cell area 7734.9 um2  slvt 5460 (9.7%)
+    M2 49.36%  M3 54.81%  M4 32.64%  M5 31.31%  M6 22.18%  M7 5.92%, no overflow
+
+Global route added 220 hold buffers. The design has 3,000 more cells than
+grt-3 (53,025), from the clones, the link delay cells and the hold buffers.
