@@ -57,3 +57,7 @@ pass, and the items that stay open are exactly those in signoff/pending::
     PASS  routing      6 of 6 items passed
     OPEN  clocks       14 of 16 items passed
     PASS  power, drc, mutants, gatesim, coverage, equiv, rtl, bench and the rest
+
+The corrected ``flow/post_pdn.tcl`` was run on the route-1 placement: it
+copies 7,318 stacks (54 fewer than route-2's floorplan), and no supply via of
+either rail stands off its own M5 strap.
