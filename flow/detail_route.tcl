@@ -1,33 +1,9 @@
-# CLOCK TRUNK ON M6 AND M7
-# The global route is run again with the nets above the clock leaves held to
-# M6 and M7, and the detailed router works from its guides. Where the trunk
-# crosses the update queue's clock gates, the tree's double-spacing rule
-# leaves too few M6 and M7 tracks: the router drops that rule on the few nets
-# concerned and ends without overflow. The passes are bounded and congestion
-# is allowed, so that the router writes its report, and any overflow then
-# stops the stage.
-set congestion $::env(REPORTS_DIR)/congestion_clock_trunk.rpt
-file delete $congestion
-set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2 0.55
-set_global_routing_layer_adjustment M3 0.45
-set_global_routing_layer_adjustment M4 0.2
-set_global_routing_layer_adjustment M5-M7 0.15
-global_route -allow_congestion -congestion_iterations 3 -verbose -congestion_report_file $congestion
-if {[file exists $congestion] && [file size $congestion] > 0} {
-  utl::error FLW 984 "Overflow after the clock trunk was moved to M6 and M7, see $congestion"
-}
-
-# CLOCK LEAVES ON M2 TO M5
-# A leaf net reaches the clock pin of a register, clock gate or macro, and the
-# router gives it the signal layers. Its guides on M6 and M7 move two layers
-# down, to M4 and M5, which keeps the order of their layer changes.
+# CLOCK NETS
+# A leaf net reaches the clock pin of a register, clock gate or macro, and
+# every other clock net belongs to the trunk.
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
-set lower [dict create M6 [$tech findLayer M4] M7 [$tech findLayer M5]]
-set moved 0
-set leaves 0
-set trunk_low 0
+set leaves {}
+set trunk {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set leaf 0
@@ -39,29 +15,64 @@ foreach net [$block getNets] {
       break
     }
   }
-  if {!$leaf} {
-    foreach guide [$net getGuides] {
-      if {[[$guide getLayer] getName] in {M2 M3 M4 M5}} { incr trunk_low }
-    }
-    continue
-  }
-  incr leaves
+  if {$leaf} { lappend leaves $net } else { lappend trunk $net }
+}
+
+proc route_clock_layers {layers args} {
+  set_routing_layers -signal M2-M7 -clock $layers
+  set_global_routing_layer_adjustment M2 0.55
+  set_global_routing_layer_adjustment M3 0.45
+  set_global_routing_layer_adjustment M4 0.2
+  set_global_routing_layer_adjustment M5-M7 0.15
+  global_route -congestion_iterations 3 -verbose {*}$args
+}
+
+# CLOCK TRUNK ON M6 AND M7
+# First pass with every clock net on M6 and M7, of which only the trunk's
+# guides are kept. Congestion is allowed here, because the signals and leaves
+# take the guides of the second pass. With the 1,693 leaf nets held to M6 and
+# M7 as well, this pass left four overflows between signals in the run from
+# commit 225ec6e.
+route_clock_layers M6-M7 -allow_congestion
+set trunk_guides [dict create]
+foreach net $trunk {
+  set guides {}
   foreach guide [$net getGuides] {
-    set layer [$guide getLayer]
-    set via [$guide getViaLayer]
-    set layer_name [$layer getName]
-    set via_name [expr {$via eq "NULL" ? "" : [$via getName]}]
-    if {![dict exists $lower $layer_name] && ![dict exists $lower $via_name]} continue
-    if {[dict exists $lower $layer_name]} { set layer [dict get $lower $layer_name] }
-    if {[dict exists $lower $via_name]} { set via [dict get $lower $via_name] }
-    set box [$guide getBox]
-    set congested [$guide isCongested]
-    set on_term [$guide isConnectedToTerm]
-    odb::dbGuide_destroy $guide
-    set copy [odb::dbGuide_create $net $layer $via $box $congested]
-    $copy setIsConnectedToTerm $on_term
-    incr moved
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+      [$guide isCongested] [$guide isConnectedToTerm]]
+  }
+  dict set trunk_guides [$net getName] $guides
+}
+
+# CLOCK LEAVES ON M2 TO M5
+# Second pass with every clock net on M2 to M5, so that the leaves take their
+# share of those layers in the router's capacity. In route-2 the leaf guides
+# were moved down from M6 and M7 after the fact, and the detailed router left
+# them in 242 places for M6 and M7. The trunk then takes back its guides of
+# the first pass. The router stops on overflow in this pass.
+route_clock_layers M2-M5 -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_leaves.rpt
+
+set restored 0
+set trunk_low 0
+foreach net $trunk {
+  foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+  foreach entry [dict get $trunk_guides [$net getName]] {
+    lassign $entry layer via box congested on_term
+    set guide [odb::dbGuide_create $net $layer $via $box $congested]
+    $guide setIsConnectedToTerm $on_term
+    if {[$layer getName] in {M2 M3 M4 M5}} { incr trunk_low }
+    incr restored
   }
 }
-utl::info FLW 985 "Clock leaves: $leaves nets, $moved guides moved from M6 and M7 to M4 and M5"
-utl::info FLW 986 "Clock trunk: $trunk_low guides on M2 to M5 (via stacks to the buffer pins)"
+
+set leaf_high 0
+foreach net $leaves {
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] in {M6 M7}} { incr leaf_high }
+  }
+}
+if {$leaf_high} {
+  utl::error FLW 987 "Clock leaves: $leaf_high guides on M6 or M7"
+}
+utl::info FLW 985 "Clock leaves: [llength $leaves] nets, no guide on M6 or M7"
+utl::info FLW 986 "Clock trunk: [llength $trunk] nets, $restored guides, $trunk_low on M2 to M5 (via stacks to the buffer pins)"
