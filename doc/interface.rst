@@ -29,10 +29,10 @@ Parameters
      - use
    * - ``LFST_ENTRIES``
      - 112
-     - entries of the last-store table and number of store-set IDs. 64 to 128
-       is accepted, and 112 brings the first synthesis nearest 48,000 cells
-       (run synth-1 in runs/). A set ID is ``$clog2(LFST_ENTRIES)`` bits, carried in a
-       7-bit field.
+     - entries of the last-store table and number of store-set IDs. Values
+       from 64 to 128 are accepted, and 112 brings the first synthesis
+       closest to 48,000 cells (run synth-1 in runs/). A set ID is
+       ``$clog2(LFST_ENTRIES)`` bits, carried in a 7-bit field.
    * - ``CLUSTER_CREDITS``
      - 64
      - issue-queue entries of each cluster, and the reset value of each
@@ -171,16 +171,16 @@ Ports
 Every core input except ``core_rst_n`` goes into a register before any logic
 uses it. On the ring side the frame is decoded straight from ``ring_in_valid``
 and ``ring_in_data`` into the ring output register (see `Frame handling`_).
-``scan_en`` drives the clock gates directly. Every output comes straight from
-a register.
+``scan_en`` drives the clock gates directly. All outputs come straight from
+registers.
 
 Transfers
 ---------
 
 A transfer on a ``core_clk`` port takes place at a rising edge of ``core_clk``
-at which ``core_rst_n`` is sampled high and the port's own valid is high. For
-the dispatch port ``disp_ready`` must also be high. At an edge at which
-``core_rst_n`` is sampled low every core input is ignored, including a group
+at which ``core_rst_n`` is sampled high and the valid of that port is high.
+For the dispatch port ``disp_ready`` must also be high. At an edge at which
+``core_rst_n`` is sampled low all core inputs are ignored, including a group
 offered while ``disp_ready`` still shows 1. ``rob_head`` and ``credit_return``
 have no valid and are taken at every edge at which ``core_rst_n`` is sampled
 high. The same rule holds for ``ring_in`` on ``ring_clk`` with ``ring_rst_n``.
@@ -230,7 +230,7 @@ Dispatch micro-op
      - micro-op present
    * - 2:1
      - ``kind``
-     - 0 other, 1 load, 2 store, 3 reserved (handled exactly as other)
+     - 0 other, 1 load, 2 store, 3 reserved (handled as other)
    * - 11:3
      - ``rob_tag``
      - ROB index (bits 7:0) and wrap bit (bit 8)
@@ -342,9 +342,9 @@ Pipeline
 ========
 
 Edges are numbered from the acceptance edge a, at which ``disp_valid`` and
-``disp_ready`` are sampled high. Nothing inside the pipeline stalls, so
-``steer_valid`` is high in the cycle after edge a+5 for every accepted group,
-and for no other reason.
+``disp_ready`` are sampled high. Because nothing inside the pipeline stalls,
+``steer_valid`` is high in the cycle after edge a+5 for each accepted group,
+and at no other time.
 
 .. list-table::
    :header-rows: 1
@@ -464,27 +464,27 @@ hint. Each valid micro-op first gets a chosen cluster and a source:
    entry's tag and cluster, and it chooses that cluster, source 1.
 #. A load in a memory slot with no predicted store takes its slice predictor
    slice when that is valid, source 2.
-#. Every other valid micro-op takes ``reg_cluster``, source 0. This covers
+#. All other valid micro-ops take ``reg_cluster``, source 0. This covers
    other and reserved kinds, loads and stores without a memory slot, and
    loads and stores that none of the rules above steer.
 
 The credit guard then gives the final cluster. When the chosen cluster is
 open the micro-op goes there. Otherwise it goes to the fallback cluster and
 its source becomes 3. A load keeps its predicted store when the guard moves
-it. The fallback cluster is always open, so the first rule's later stores,
-which choose the first store's final cluster, always keep source 1.
+it. Because the fallback cluster is always open, the later stores of the first
+rule, which choose the final cluster of the first store, always keep source 1.
 
 Last-store table
 ----------------
 
 At edge a+3, for every set with stores in the group, the last such store
 (highest memory slot) writes ``{1, rob_tag, final cluster}`` into the set's
-entry. The next group reads the written entry in its own cycle 3, one cycle
-later. At every edge every entry that is not live has its valid bit cleared.
+entry. The next group reads the written entry in its cycle 3, one cycle
+later. At each edge the valid bit of any entry that is not live is cleared.
 Only the valid bits are reset.
 
-With prediction disabled every set ID is treated as invalid, so no micro-op
-is steered by a store set, no load predicts a store and the last-store table
+With prediction disabled, all set IDs are treated as invalid. No micro-op is
+then steered by a store set, no load predicts a store and the last-store table
 is not written.
 
 Credit guard and input gate
@@ -531,13 +531,13 @@ after edge e+2 and sees the counts written at edge e+2. The term
 returns. The groups in the cycle-2, cycle-1 and dispatch registers before edge
 e-1 have their takes subtracted at edges e, e+1 and e+2. Each can send all
 eight micro-ops to one cluster, so the cluster that met the gate still holds
-at least 16 credits at G's guard. It is open, so the fallback, which has at
+at least 16 credits at G's guard. Since it is open, the fallback, which has at
 least as many credits, is open too. The group taken at edge e-1 is the one
 whose takes are still in ``takes_q`` at G's guard, and the threshold of 16
 covers it. The guard therefore never sends a cluster more micro-ops than it
 has credits and never meets a group without an open destination.
 
-At full rate three groups are always ahead, so one cluster needs 16 + 24 = 40
+With three groups always ahead at full rate, one cluster needs 16 + 24 = 40
 credits for ``disp_ready`` to stay high. That is the minimum of
 ``CLUSTER_CREDITS``. The maximum, 120, leaves room for seven excess credits
 below the count's saturation at 127.
@@ -599,7 +599,7 @@ flop. The entry holds the values sent east.
      - ``fwd``
 
 Bit 45 of the 46-bit row is not written. Core reset and a seed change clear
-every entry-valid flop.
+all entry-valid flops.
 
 Training
 ========
@@ -607,7 +607,7 @@ Training
 Reports
 -------
 
-Reports are registered at the edge that takes them (edge r). Every valid
+Reports are registered at the edge that takes them (edge r). Each valid
 report of kind violation or misforward is counted in the violation or
 misforward counter, asks for a squash from its load, and, when training is
 enabled, queues an update. The counters add the number of such reports in the
@@ -618,10 +618,10 @@ Squash merge
 
 At edge r+1 the oldest load tag among the reports taken at edge r is written
 to ``squash_tag`` and ``squash_valid`` is set. Age is
-``(rob_tag - rob_head_q) mod 512``, the smallest is the oldest, and a tie goes
-to the lower slice. All reports of one cycle are merged into one request, so
-``squash_valid`` carries at most one request a cycle and stays high for one
-cycle per request. Reports taken in successive cycles give requests in
+``(rob_tag - rob_head_q) mod 512``. The smallest age is the oldest, and a tie
+goes to the lower slice. All reports of one cycle are merged into one request.
+``squash_valid`` therefore carries at most one request a cycle and stays high
+for one cycle per request. Reports taken in successive cycles give requests in
 successive cycles, even when a later one names a micro-op that an earlier
 request has already squashed.
 
@@ -687,8 +687,8 @@ at edge r into an empty queue with the sequencer in IDLE.
        the queue is empty.
 
 ``hold_ready`` is a register that is high exactly in H1 and H2. No group is
-taken at edges t+1 and t+2, so the tables are free at t+2 and t+3 and no
-group writes the last-store table at t+4. Groups taken at edge t or earlier
+taken at edges t+1 and t+2. The tables are therefore free at t+2 and t+3, and
+no group writes the last-store table at t+4. Groups taken at edge t or earlier
 keep the lookups of the old tables. The first group taken at edge t+3 or
 later sees the whole update. A word whose flop was 0 at RD is written with
 all its other entries 0. Each pass through H1 and H2 is one training update
@@ -730,8 +730,8 @@ When neither is valid and S lies in another word, the update runs a second
 pass (see `Update sequencer`_), which is a second bubble and a second training
 update. It normally finds L valid and writes S. A clear between the passes
 can leave both entries invalid again. The second pass then takes another new
-set ID for L and is followed by a further pass on the same rule, so the
-number of passes is bounded only by the clears. The set counter resets to 0
+set ID for L and is followed by a further pass on the same rule. The number
+of passes is therefore bounded only by the clears. The set counter resets to 0
 on core reset and is not changed by any clear.
 
 Misforward rule
@@ -756,9 +756,10 @@ Periodic clear
 A timer counts ``core_clk`` cycles. It is 0 in the cycle after the first edge
 at which ``core_rst_n`` is sampled high, and again in the cycle after the edge
 that follows a change of the core copy of ``clear_interval``. With
-``clear_interval`` N other than 0, the timer reaches N x 256 - 1, a one-cycle
-clear pulse clears every store-set ID word-valid flop and every last-store
-valid bit at the edge that ends that cycle, and the timer restarts from 0.
+``clear_interval`` N other than 0, the timer counts up to N x 256 - 1. A
+one-cycle clear pulse then clears all store-set ID word-valid flops and all
+last-store valid bits at the edge that ends that cycle, and the timer restarts
+from 0.
 With the default N of 256 and no change of the core copy, the clears fall at
 edges e1 + k x 65,536, where e1 is the first edge at which ``core_rst_n`` was
 sampled high and k = 1, 2 and so on. A clear costs no input cycle. With N = 0
@@ -770,12 +771,13 @@ Seed change
 When the core copy of ``ssit_seed`` or ``sp_seed`` changes in any of its 16
 bits at edge c, a clear pulse is registered at that same edge. The pulse is
 high in the first cycle with the new seeds, and the state that core reset
-clears in the tables is cleared at edge c+1, which ends that cycle. That is
-the word-valid flops of both tables, the in-flight entry-valid flops and the
-last-store valid bits. Lookups with SRAM edge a+1 at c or earlier use the
-old seed. The lookup with SRAM edge c+1 uses the new seed with the table state
-before the clear, and can therefore return another PC's entry. Lookups with SRAM edge c+2 or later use the new seed on the
-cleared tables.
+clears in the tables is cleared at edge c+1, which ends that cycle. This
+state consists of the word-valid flops of both tables, the in-flight
+entry-valid flops and the last-store valid bits. Lookups with SRAM edge a+1 at
+c or earlier use the old seed. The lookup with SRAM edge c+1 uses the new seed
+with the table state before the clear, and can therefore return another PC's
+entry. Lookups with SRAM edge c+2 or later use the new seed on the cleared
+tables.
 
 Sampling points
 ---------------
@@ -804,15 +806,15 @@ Throughput
 ==========
 
 The throughput is one group a cycle, less two input cycles per training
-update, where every bubble counts as one update. The unit takes a group in
-every cycle in which rename offers one, except in the two input cycles of each
-bubble and while the input gate holds ``disp_ready`` low. A dropped update costs no cycle, and neither does a clear.
-Over a run with ``disp_valid`` high throughout and the gate open, the numbers
-of cycles, accepted groups and training updates therefore satisfy
-``groups + 2 x updates >= cycles``, which is 6.4 G micro-ops/s at full rate.
-With three groups ahead the gate stays open while some cluster has at least
-40 credits, so with ``CLUSTER_CREDITS`` at 64 full rate needs one cluster with
-no more than 24 credits outstanding.
+update, and each bubble counts as one update. The unit takes a group in every
+cycle in which rename offers one, except in the two input cycles of each
+bubble and while the input gate holds ``disp_ready`` low. A dropped update
+costs no cycle, and neither does a clear. Over a run with ``disp_valid`` high
+throughout and the gate open, the numbers of cycles, accepted groups and
+training updates therefore satisfy ``groups + 2 x updates >= cycles``, which
+is 6.4 G micro-ops/s at full rate. With three groups ahead the gate stays open
+while some cluster has at least 40 credits. With ``CLUSTER_CREDITS`` at 64,
+full rate then needs one cluster with no more than 24 credits outstanding.
 
 Register ring
 =============
@@ -821,7 +823,7 @@ Frame handling
 --------------
 
 The ring node has one register stage. ``ring_in_valid`` and
-``ring_in_data`` are not registered on their own. The hop test, the read
+``ring_in_data`` are not registered separately. The hop test, the read
 multiplexer and the hop decrement work on the port values, and the result is
 captured in the ``ring_out`` register at the ring_clk edge that takes the
 frame. The frame is therefore on ``ring_out`` in the cycle after that edge,
@@ -835,8 +837,8 @@ whose ``hop`` is 0 on arrival is for this unit.
   edge, or 0 for an unknown address.
 
 Writes to read-only or unknown addresses are ignored. An answered frame leaves
-with ``hop`` 127, so in a chain of fewer than 128 units no frame is answered
-twice.
+with ``hop`` 127. In a chain of fewer than 128 units no frame is therefore
+answered twice.
 
 Register map
 ------------
@@ -896,9 +898,9 @@ through a two-flop synchronizer. The ring side loads the bundle only while
 the handshake is idle and then raises the request. The core side takes a
 copy when it sees the request with its acknowledge low, and the handshake
 repeats without end. The counters cross the other way as a 64-bit snapshot
-under the same handshake. Neither the bundle nor the snapshot has a reset, so
-a reset on the sending side cannot change them while the receiver captures
-them.
+under the same handshake. Neither the bundle nor the snapshot has a reset.
+A reset on the sending side therefore cannot change them while the receiver
+captures them.
 
 .. list-table::
    :header-rows: 1
@@ -920,8 +922,8 @@ one edge for all groups.
 Resets
 ======
 
-Both resets are synchronous to their own clock and act at every edge at which
-they are sampled low, so one such edge is enough. Either domain can be reset
+Each reset is synchronous to its clock and acts at every edge at which it is
+sampled low. One such edge is therefore enough. Either domain can be reset
 while the other runs. No port accepts a transfer while the logic behind it is
 in reset. The first cycle after a reset is the cycle after the first edge at
 which the reset is sampled high (edge e1 for ``core_rst_n``, r1 for
@@ -932,15 +934,15 @@ Core reset
 
 A core reset empties the pipeline (groups in it never leave), resets the
 credit counts to ``CLUSTER_CREDITS`` and clears the registered takes and
-returns, empties the update queue, returns the
-sequencer and clear timer to their start, clears the word-valid flops, the
-in-flight entry-valid flops and the last-store valid bits, resets the set
-counter and the four counters to 0, and sets the core copy of the
-configuration to the register defaults. The ring values then arrive through
-the handshake within the crossing bound, and a seed that differs from the
-default clears the tables once more. The counter snapshot is not loaded during
-the reset nor for 32 ``core_clk`` cycles after it ends, so a ring capture in
-progress never sees it change.
+returns. It empties the update queue and returns the sequencer and clear
+timer to their start. It clears the word-valid flops, the in-flight
+entry-valid flops and the last-store valid bits, resets the set counter and
+the four counters to 0, and sets the core copy of the configuration to the
+register defaults. The ring values then arrive through the handshake within
+the crossing bound, and a seed that differs from the default clears the
+tables once more. The counter snapshot is not loaded during the reset nor for
+32 ``core_clk`` cycles after it ends, to avoid changing it under a ring
+capture in progress.
 
 .. list-table::
    :header-rows: 1
@@ -1035,7 +1037,7 @@ Requests that meet
        groups taken from edge t+3 the new one.
    * - last-store write and read of one entry
      - a group reads the value written by the previous group at the edge
-       before its cycle 3. A group's own earlier stores reach its loads
+       before its cycle 3. Earlier stores in the same group reach its loads
        through the set match, not through the table.
    * - last-store write and aging of one entry
      - the write wins
@@ -1079,8 +1081,8 @@ Requests that meet
 Obligations of the environment
 ==============================
 
-* ``core_rst_n`` is asserted together with the clusters' own reset, so that no
-  cluster holds micro-ops or owes credits across a core reset.
+* ``core_rst_n`` is asserted together with the reset of the clusters, so that
+  no cluster holds micro-ops or owes credits across a core reset.
 * Rename puts at most four loads or stores in one group, and allocates
   load-queue slots in order, one after the other modulo 128. The loads of one
   group then fall into different in-flight banks.
@@ -1094,7 +1096,7 @@ Obligations of the environment
 * A slice reports only loads that this unit sent, with their ``lsq_slot`` and
   ``rob_tag`` as dispatched.
 * The ring controller sees every frame come back with its ``hop`` decremented
-  once by every unit, answered or not. A chain holds at most 96 units, and
+  once by each unit, answered or not. A chain holds at most 96 units, and
   the controller addresses unit k (counted from 0 at its output) with ``hop``
   k. From a chain of N units the frame comes back with ``hop``
   (k - N) mod 128.

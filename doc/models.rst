@@ -1,9 +1,9 @@
 Protocol models
 ===============
 
-We check the message protocol and the steering pipeline with two small Murphi models in ``model/``, run by rumur. Each model file holds two parts that share no state, selected by the constant ``PART``, so ``make model`` builds four verifiers. The make rules (``model/model.mk``) generate C with rumur, compile it with ``cc -O2 -mcx16 -std=c11`` on four threads, and fail on any error, on a missing tool or on a run longer than five minutes. Outputs go to ``build/model/``.
+We check the message protocol and the steering pipeline with two small Murphi models in ``model/``, run by rumur. Each model file contains two parts that share no state, selected by the constant ``PART``. ``make model`` therefore builds four verifiers. The make rules (``model/model.mk``) generate C with rumur, compile it with ``cc -O2 -mcx16 -std=c11`` on four threads, and fail on any error, on a missing tool or on a run longer than five minutes. Outputs go to ``build/model/``.
 
-Every model runs at the smallest size at which requests collide. Fields that are idle (an empty stage, an update with no bubble, a read value outside its cycle) are undefined, because otherwise their stale values multiply the states.
+Every model runs at the smallest size at which requests collide. Fields that are idle (an empty stage, an update with no bubble, a read value outside its cycle) are left undefined to avoid multiplying the states with stale values.
 
 Message model
 -------------
@@ -12,7 +12,7 @@ Message model
 
 Part 1 covers the reports, the squash merge, the update queue and the ownership check of the in-flight load table. The reorder buffer is part of the environment. It takes ``squash_tag`` two edges after the report, ignores a tag outside its head-to-tail range, refetches the squashed load at the same tag with the same pc, and may give the next tags and slots to loads with other pcs. A slice may still report a load that was squashed, until the next dispatch.
 
-Part 2 covers the configuration bundle (ring to core) and the counter snapshot (core to ring), both with two-flop synchronizers on the request and the acknowledge. Between two ring edges there are 7 to 9 core edges, which bounds the synchronizer delay without fixing the phase. A bundle or snapshot is marked as changing from the edge that loads it until the next core edge, which is the one-period ``set_max_delay`` window, and a capture of a changing value is a mixed capture.
+Part 2 covers the configuration bundle (ring to core) and the counter snapshot (core to ring), both with two-flop synchronizers on the request and the acknowledge. Between two ring edges there are 7 to 9 core edges, which bounds the synchronizer delay without fixing the phase. A bundle or snapshot is marked as changing from the edge that loads it until the next core edge. This is the one-period ``set_max_delay`` window. A capture of a changing value counts as a mixed capture.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +43,7 @@ Part 1 covers the credits. Counts, registered takes (``takes_q``) and registered
 
 ``disp_ready <= !hold_ready && max_c (count[c] - takes_q[c]) >= 2G + G * n``
 
-where n is the number of valid groups in the three registers ahead of the guard. ``CLUSTER_CREDITS`` is 2G + 3G = 10, the smallest value at which a full pipeline still flows at one group a cycle. It scales to 40 at full size. Each group carries an arbitrary number of micro-ops per chosen cluster, so every outcome of the tables is covered. Returns are at most one credit per cluster per cycle and never exceed the cluster's occupancy, and ``hold_ready`` is arbitrary in every cycle.
+where n is the number of valid groups in the three registers ahead of the guard. ``CLUSTER_CREDITS`` is 2G + 3G = 10, the smallest value at which a full pipeline still flows at one group a cycle. It scales to 40 at full size. Each group carries an arbitrary number of micro-ops per chosen cluster, which covers all outcomes of the tables. Returns are at most one credit per cluster per cycle and never exceed the occupancy of the cluster. ``hold_ready`` is arbitrary in every cycle.
 
 Part 2 covers the tables and training. Groups of one or two loads and stores look up the store-set ID table at edge a+1 and read and write the last-store table in cycle 3, with the intra-group set match. The sequencer runs H1, H2, RD, WR and INV with ``hold_ready`` in H1 and H2, applies the violation rules (new ID, copy, merge into the lower ID, and a second bubble when the store's entry lies in another word) and invalidates the new ID's last-store entry in INV.
 
@@ -69,7 +69,7 @@ Part 2 covers the tables and training. Groups of one or two loads and stores loo
    * - no deadlock (rumur stuttering check)
      - 1, 2
 
-Sizes: two pcs, each in its own table word, and two last-store entries.
+Sizes: two pcs, each in a separate table word, and two last-store entries.
 
 Results
 -------
@@ -114,9 +114,9 @@ The pipeline model had to be cut down to finish in five minutes. The first versi
 Findings and decisions
 ----------------------
 
-- The weaker input gate, which only asks for one open cluster per group ahead, overfills a cluster. At full size all eight counts are 16. A group with one micro-op for each cluster closes all of them, the next group was admitted on the old counts and sends eight micro-ops to cluster 0, and the third group meets no open cluster and falls back to the full cluster 0. The model finds the scaled form in 178,560 states. The gate above, with one cluster covering 2G for the entering and lagging groups plus G for every group ahead, passes.
-- Ownership by load-queue slot and ROB tag cannot tell a squashed load from the load that takes the same slot and tag after the refetch. A report for a younger load that is merged into an older squash stays queued, and when the path after the squash puts another load at that slot and tag, its update passes the check and trains the new load's pc with the old store's pc. We keep the check by slot and tag. The specification must state that such an update can train the pc of the load that reused both, which costs prediction accuracy only, because predictions are hints. The model checks the part that must hold: no update trains a slot while the reported load is still in the ROB under another owner. Demanding the same pc as well fails (``owner_by_pc`` below).
-- Without the hold-off after core reset, the ring captures a snapshot that changes under it. The ring side raises its capture, core reset clears the core's request, and the snapshot reloads on the core edge just before the ring edge. With 7 to 9 core edges per ring period, hold-offs of 15 core cycles or fewer still fail, and 16 is the smallest that passes. The specified 32 cycles keep a margin of two ring periods.
+- The weaker input gate, which only asks for one open cluster per group ahead, overfills a cluster. At full size all eight counts are 16. A group with one micro-op for each cluster closes all of them. The next group was admitted on the old counts and sends eight micro-ops to cluster 0. The third group meets no open cluster and falls back to the full cluster 0. The model finds the scaled form in 178,560 states. The gate above, with one cluster covering 2G for the entering and lagging groups plus G for every group ahead, passes.
+- Ownership by load-queue slot and ROB tag cannot tell a squashed load from the load that takes the same slot and tag after the refetch. A report for a younger load that is merged into an older squash stays queued. When the path after the squash puts another load at that slot and tag, the update passes the check and trains the pc of the new load with the pc of the old store. We keep the check by slot and tag. The specification must state that such an update can train the pc of the load that reused both, which costs prediction accuracy only, because predictions are hints. The model checks the part that must hold: no update trains a slot while the reported load is still in the ROB under another owner. Demanding the same pc as well fails (``owner_by_pc`` below).
+- Without the hold-off after core reset, the ring captures a snapshot that changes under it. The ring side raises its capture and core reset clears the request of the core. The snapshot then reloads on the core edge just before the ring edge. With 7 to 9 core edges per ring period, hold-offs of 15 core cycles or fewer still fail, and 16 is the smallest that passes. The specified 32 cycles keep a margin of two ring periods.
 - With one hold cycle instead of two, a lookup meets the training read on a table port. Two cycles are exactly enough, and the first group taken at the write edge sees the update.
 - The specification must say whether the pop at an edge frees a queue entry for the reports pushed at the same edge. The model counts free entries before the pop, which drops a report one cycle early at worst.
 - The specification must require that the core never retires a load after presenting a report for it until the squash has been taken. Otherwise ``squash_tag`` names a retired micro-op, the ROB ignores it, and the violating load commits.
@@ -125,7 +125,7 @@ Findings and decisions
 Broken rules
 ------------
 
-Each part is seen to fail once on a broken rule. ``make -f model/model.mk model-broken`` (``make model-broken`` from the root) builds the four variants and passes only if each fails with its own message.
+Each part is seen to fail once on a broken rule. ``make -f model/model.mk model-broken`` (``make model-broken`` from the root) builds the four variants and passes only if each fails with its expected message.
 
 .. list-table::
    :header-rows: 1
