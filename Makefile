@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= 8
 .PHONY: help lint bench mutants early signoff ci check-floorplan
 
 help:
-	@echo "targets: model lint bench mutants synth floorplan place cts grt route final layout xprop scan-shift layout-checks handoff signoff stage-key-cases ci"
+	@echo "targets: model lint bench mutants synth floorplan place cts grt route final layout xprop scan-shift layout-checks handoff handoff-check signoff stage-key-cases ci"
 
 # FUNCTION
 lint:
@@ -74,7 +74,8 @@ signoff: layout
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	python3 checks/check_floorplan.py || status=1; \
-	for target in floorplan-check-cases layout-checks layout-check-cases scan-shift xprop handoff; do \
+	for target in floorplan-check-cases layout-checks layout-check-cases scan-shift xprop handoff \
+	    handoff-check handoff-check-cases; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status

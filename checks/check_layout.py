@@ -163,14 +163,14 @@ def run_openroad(script_text, environment, label):
     return result.stdout.splitlines()
 
 
-def slow_libraries():
+def cell_libraries(corner="SS"):
     paths = []
     for vt in ("L", "R", "SL"):
-        for pattern in (f"asap7sc7p5t_AO_{vt}VT_SS_nldm_211120.lib.gz",
-                        f"asap7sc7p5t_INVBUF_{vt}VT_SS_nldm_220122.lib.gz",
-                        f"asap7sc7p5t_OA_{vt}VT_SS_nldm_211120.lib.gz",
-                        f"asap7sc7p5t_SEQ_{vt}VT_SS_nldm_220123.lib",
-                        f"asap7sc7p5t_SIMPLE_{vt}VT_SS_nldm_211120.lib.gz"):
+        for pattern in (f"asap7sc7p5t_AO_{vt}VT_{corner}_nldm_211120.lib.gz",
+                        f"asap7sc7p5t_INVBUF_{vt}VT_{corner}_nldm_220122.lib.gz",
+                        f"asap7sc7p5t_OA_{vt}VT_{corner}_nldm_211120.lib.gz",
+                        f"asap7sc7p5t_SEQ_{vt}VT_{corner}_nldm_220123.lib",
+                        f"asap7sc7p5t_SIMPLE_{vt}VT_{corner}_nldm_211120.lib.gz"):
             paths.append(os.path.join(PLATFORM, "lib/NLDM", pattern))
     paths += [os.path.join(PLATFORM, "lib/NLDM", name) for name in ("fakeram7_256x32.lib", "fakeregfile_32x46.lib")]
     missing = [path for path in paths if not glob.glob(path)]
@@ -306,7 +306,7 @@ def main():
             candidate = os.path.splitext(args.odb)[0] + ".spef"
             spef = candidate if os.path.exists(candidate) else ""
         lines = run_openroad(SKEW_TCL, {"CHECK_ODB": args.odb, "CHECK_SPEF": spef, "CHECK_SDC": args.sdc,
-                                         "CHECK_PLATFORM": PLATFORM, "CHECK_LIBS": " ".join(slow_libraries())},
+                                         "CHECK_PLATFORM": PLATFORM, "CHECK_LIBS": " ".join(cell_libraries())},
                              "slow-corner timing")
         arrivals = []
         for line in lines:

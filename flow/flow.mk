@@ -270,3 +270,27 @@ handoff: $(MSU_FAST_MACRO_LIBS)
 	  echo "database $(abspath $(MSU_HANDOFF_ODB))"; \
 	  sha256sum $(MSU_HANDOFF_VIEWS); \
 	} > brayer_msu_manifest.txt
+
+# The views against one another and read back by the tools that take them.
+.PHONY: handoff-check handoff-check-cases
+handoff-check:
+	python3 $(MSU_ROOT)/checks/check_handoff.py --dir $(abspath $(MSU_HANDOFF_DIR))
+
+# A moved pin in the abstract, a lost label in the GDS and a stray
+# constraint must each fail the check.
+MSU_HANDOFF_CASES = pin_moved label_lost sdc_stray
+
+handoff-check-cases:
+	mkdir -p $(MSU_CASES)
+	@for name in $(MSU_HANDOFF_CASES); do \
+	  $(MSU_PYTHON) $(MSU_ROOT)/tests/cases/handoff_spoil.py $(abspath $(MSU_HANDOFF_DIR)) \
+	    $(MSU_CASES)/handoff_$$name $$name > $(MSU_CASES)/handoff_$$name.log 2>&1 || exit 1; \
+	  if python3 $(MSU_ROOT)/checks/check_handoff.py --dir $(MSU_CASES)/handoff_$$name \
+	      > $(MSU_CASES)/handoff_$$name.txt 2>&1; then \
+	    echo "FAIL  handoff_$$name: the check passed spoiled views"; exit 1; \
+	  elif grep -q '^FAIL' $(MSU_CASES)/handoff_$$name.txt; then \
+	    echo "ok    handoff_$$name: $$(grep -m1 '^FAIL' $(MSU_CASES)/handoff_$$name.txt)"; \
+	  else \
+	    echo "FAIL  handoff_$$name: the check did not run, see $(MSU_CASES)/handoff_$$name.txt"; exit 1; \
+	  fi; \
+	done
