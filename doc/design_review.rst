@@ -8,14 +8,14 @@ below was shown with a concrete case and checked against the plan. Rows 1 to
 13 are the findings of the design review record, under the same numbers, and
 were fixed in the plan before design work started. Rows S1 to S5 are the
 cases of a second review of the plan, all of which held. Their fixes are
-settled in ``doc/interface.rst``, and those of both reviews are carried into
+settled in ``doc/interface.rst``. The fixes of both reviews are carried into
 ``doc/interface.rst`` and ``doc/plan.rst``.
 
 The last column names the test or run that covers each row and its result.
 Bench runs are those of ``design.json`` on the RTL at commit 22a2cc2, all
 passing under ``signoff`` (lock, design, bench, coverage, mutants). Murphi
-runs are those of ``make model`` (doc/models.rst). Gate-level runs are not
-made yet, and a row that rests on them says so.
+runs are those of ``make model`` (doc/models.rst). The sign-off run also
+passes the bench on the synthesized and final netlists (gatesim, run eco-2).
 
 Design review record
 ====================
@@ -119,8 +119,8 @@ Design review record
      - moderate
      - Our own models with overwrite and mask. The kit's Verilog is never
        compiled, and read data of a disabled cycle is never used.
-     - run ``training`` on RTL (passes). The gate-level runs are not made
-       yet.
+     - run ``training`` on RTL and, under gatesim, on the synthesized and
+       final netlists (pass, eco-2)
    * - 11
      - 6,000 scan flops take 2,190 um2 and the smallest allowed cells about
        0.09 um2, so the cells are near 6,000 um2 rather than 4,000, and the
@@ -205,14 +205,14 @@ Second review
      - A 7-bit hop that every unit decrements modulo 128, answered or not,
        so an answered frame leaves with 127. The ring controller expects
        this in a chain of up to 96 units.
-     - run ``ring``, in which the testbench's ring model feeds the unit's
-       output back as the next unit's input (passes)
+     - run ``ring``, in which the ring model of the testbench feeds the
+       output of the unit back as the input of the next unit (passes)
    * - S5
-     - The ring side's synchronized request rises at ring edge R1, so it
-       captures the snapshot at R2. A core reset 2.5 ns before R2 clears the
-       core's request, the handshake looks idle and the snapshot reloads
-       with reset counters at R2. The ring captures a mix of bits, and
-       0x00FF can read as 0x00A4.
+     - The synchronized request on the ring side rises at ring edge R1. The
+       ring side therefore captures the snapshot at R2. A core reset 2.5 ns
+       before R2 clears the core's request, the handshake looks idle and the
+       snapshot reloads with reset counters at R2. The ring captures a mix of
+       bits, and 0x00FF can read as 0x00A4.
      - moderate
      - The snapshot is not loaded during core reset nor for 32 ``core_clk``
        cycles (four ``ring_clk`` periods) after it.
