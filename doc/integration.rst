@@ -99,9 +99,22 @@ inputs and another output folder. ``MSU_HANDOFF_PARASITICS=estimate`` writes
 the SPEF from global-route estimates for a look at the views before detailed
 routing, and such views are not for hand-off.
 
-``make handoff`` also writes ``brayer_msu_manifest.txt``, which names the run
-(``MSU_RUN_NAME``) and the commit that made the views, the source database
-and the SHA-256 sum of each view. The views handed over now were made from
+Each text view starts with a comment line that names the run
+(``MSU_RUN_NAME``) and the commit that made it. ``make handoff`` also writes
+``brayer_msu_manifest.txt`` with the run, the commit, the source database and
+the SHA-256 sum of each view, the GDS included.
+
+``make handoff-check`` (``checks/check_handoff.py``) reads the views back as
+the core team's tools will. It holds the abstract to the pin order (layer,
+side, direction and place of every signal pin) and to the GDS (every pin
+drawn on its layer's pin purpose and labelled, supply pins on M9), reads each
+timing model with the abstract in OpenROAD, and reads the netlist with each
+SPEF and SDC in OpenSTA. A read-back passes with no warning, and in func mode
+with no unconstrained endpoint. In shift mode OpenSTA leaves the registers
+behind the clock gates untimed, because an ICG with its test enable held at 1
+passes no rising edge, so the check only prints their count there. Sign-off
+times them. ``make handoff-check-cases`` shows that a moved pin, a lost GDS
+label and a constraint on a missing port each fail the check. The views handed over now were made from
 run eco-2 (``make handoff MSU_RUN_NAME=eco-2``), and every view was written
 and passed the target's own read-back checks.
 

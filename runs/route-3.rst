@@ -1,0 +1,75 @@
+route-3: make signoff from a clean checkout
+===========================================
+
+We ran ``make signoff MSU_RUN_NAME=route-3`` in a fresh clone with an empty
+``build/`` (RTL 22a2cc2). This is the first closure run with the clock gates
+cloned by location and sized by count, and with a delay cell on every scan
+link between leaf nets (judged at the tree in cts-3).
+
+First attempt: the route stage stopped (commit 225ec6e)
+-------------------------------------------------------
+
+Synthesis to global route ran in 51 minutes and repeated trial cts-3c at the
+tree::
+
+    FLW-0960 Clock gates: 92 gates cloned, 648 clones
+    FLW-0965 Clock gates: 756 gated branches flattened, 787 gates moved above their leaf buffer
+    FLW-0967 Scan links between leaf nets: 4477 before, 1222 after restitching (each with a delay cell)
+    4_cts:   slow setup wns  53.0  hold wns 32.8 | fast hold wns 8.5 (ps), 54,773 cells
+    5_1_grt: slow setup wns  50.6  hold wns 39.7 | fast hold wns 7.2 (ps), 56,210 cells
+
+The global route stage ended without overflow and added 263 hold buffers.
+The route stage then stopped after 65 seconds, in its own pass that holds the
+clock trunk to M6 and M7::
+
+    M6   325864   75235   23.09%   1 / 0 / 3
+    M7   331202   24304    7.34%   0 / 1 / 1
+    [ERROR FLW-0984] Overflow after the clock trunk was moved to M6 and M7
+
+The report names one cell at (93.48, 162.45) um with capacity 4 and usage 5,
+shared by five signal nets. That pass held every clock net to M6 and M7,
+leaves included, and the cloned gates had raised the leaf nets to 1,693.
+
+The fix (commit aafa177) routes the trunk and the leaves in two passes. The
+first holds every clock net to M6 and M7, allows congestion, and keeps only
+the trunk's guides. The second holds every clock net to M2 to M5 and stops on
+overflow. Leaves and signals take their guides from it, so the leaves now
+have their share of M2 to M5 in the router's capacity. In route-2 the leaf
+guides were moved down from M6 and M7 after the fact, and the detailed router
+left 242 leaf shapes on M6 and M7. Tried on the grt database before the
+restart::
+
+    pass 1 (clock M6-M7):  Total overflow 4
+    pass 2 (clock M2-M5):  Total overflow 0
+    FLW-0985 Clock leaves: 1693 nets, no guide on M6 or M7
+    FLW-0986 Clock trunk: 1360 nets, 22595 guides, 12825 on M2 to M5 (via stacks to the buffer pins)
+
+With the second pass given M4 to M7 in place of M2 to M5 (a probe that
+renames the layers), the stage stops as it should::
+
+    [ERROR FLW-0987] Clock leaves: 2 guides on M6 or M7
+
+The clone was brought to aafa177 and ``make signoff`` started again. The
+stage keys found synthesis to global route unchanged and reran from the
+route stage.
+
+Detailed route (commit aafa177)
+-------------------------------
+
+The detailed router started at 13:39 on twelve threads. Its first two passes
+were slower and left more violations than in route-2::
+
+    pass    route-3            route-2
+    0       24,367   0:58      21,077   0:31
+    1        4,673   1:19       4,136   0:45
+
+After pass 0, 8,307 of the 24,367 are M2 end-of-line keep-outs (route-2:
+7,749). M2 carries 63,064 um against 60,841. The leaf pass of the global
+route puts the leaves mostly on M2 and M3 (13,570 and 7,220 leaf guides,
+against 914 on M4 and 76 on M5), where route-2 had moved them to M4 and M5.
+757 of the 1,693 leaf nets are clock gate outputs that carry the tree's
+double-spacing rule, since the tree builder gives it to the root net of each
+gate's subtree. Such a net needs no double spacing once the gate drives its
+registers directly, and the rule on M2 and M3 is the likely cause of the
+slower passes. Clearing it on leaf nets after the tree is the next change to
+judge at global route; it was not made in this run.

@@ -18,21 +18,25 @@ south edges, the in-flight load table in the north-east.*
 
 ## Status
 
-Not signed off. The closure run (route-2, sign-off run eco-2) routes to GDS
-with no router violation and meets setup before any ECO, and the IR drop and
-port buffers of eco-1 are closed. The whole `signoff` run on the eco-2 GDS
-ends in SIGNOFF OPEN: 26 checks pass, and slack and clocks are open. Open items, each in
-[signoff/pending](signoff/pending): hold misses by 1.3 ps on one scan link at
-FF, the clock slew at the registers of the 133 clock gates that drive their
-registers directly is 121 ps against 60 ps, and the project's clock-layer
-check fails. RTL freeze is on the RTL of commit 22a2cc2, and the outline is
-fixed (core 116.802 x 175.230 um, die 118.962 x 177.390 um). The figures below
-come from that RTL and the flow of commit 51822d1 with the ECO stage of
-commit 33df7d9 unless the table says otherwise. The flow at the head of the
-repository also clones and sizes the clock gates and puts a delay cell on
-every scan link between leaf nets (run cts-3, judged at the clock tree only:
-worst gated clock slew 50.7 ps at the slow corner); no routed run has these
-changes yet.
+Not signed off. The last whole `signoff` run is eco-2 (route-2 database):
+SIGNOFF OPEN with 26 checks passing, and slack and clocks open. Open items,
+each in [signoff/pending](signoff/pending): hold misses by 1.3 ps on one scan
+link at FF, the clock slew at the registers of the 133 clock gates that drive
+them directly is 121 ps against 60 ps, and the project's clock-layer check
+fails. RTL freeze is on the RTL of commit 22a2cc2, and the outline is fixed
+(core 116.802 x 175.230 um, die 118.962 x 177.390 um). The table below gives
+the figures of that RTL with the flow of commit 51822d1 and the ECO stage of
+commit 33df7d9 unless it says otherwise.
+
+`make signoff` from a clean checkout is under way as run route-3, with the
+clock gates cloned by location and sized by count and a delay cell on every
+scan link between leaf nets. Its first attempt stopped at the route stage on
+four global-route overflows. The fix (commit aafa177) routes the clock trunk
+and the clock leaves in separate global-route passes, so that the leaves get
+guides on M2 to M5 with their share of the capacity. At global route the run
+has setup +50.6 ps and hold +39.7 ps at SS and +7.2 ps at FF, without
+overflow, and 56,210 cells ([runs/route-3.rst](runs/route-3.rst)). Its routed
+figures are not in yet.
 
 | target (from the specification) | measured | run |
 |---|---|---|
@@ -83,7 +87,8 @@ It runs the stage key cases, the bench, coverage and mutants on the RTL under
 placed database and the floorplan and scan check. Other targets: `make bench`,
 `make mutants`, `make model` (Murphi, outside CI), `make xprop` (four-state
 reset check), `make scan-shift`, `make layout-checks`, `make handoff` (GDS,
-LEF, Liberty, netlist, SPEF, SDC and pin order in `build/handoff`), and the
+LEF, Liberty, netlist, SPEF, SDC and pin order in `build/handoff`),
+`make handoff-check` (the views read back and held to one another), and the
 flow stages in `flow/flow.mk` (`synth`, `floorplan`, `place`, `cts`, `grt`,
 `route`, `final`, `eco`). A stage reruns only when the content of its inputs
 changes ([doc/plan.rst](doc/plan.rst), Flow stages). `make signoff` rebuilds
