@@ -113,8 +113,11 @@ SPEF and SDC in OpenSTA. A read-back passes with no warning, and in func mode
 with no unconstrained endpoint. In shift mode OpenSTA leaves the registers
 behind the clock gates untimed, because an ICG with its test enable held at 1
 passes no rising edge, so the check only prints their count there. Sign-off
-times them. ``make handoff-check-cases`` shows that a moved pin, a lost GDS
-label and a constraint on a missing port each fail the check. The views handed over now were made from
+times them. ``make handoff-check-cases`` spoils a copy of the views with a
+moved pin, a lost GDS label or a constraint on a missing port, each of which
+must fail the check. The first and the last were seen to fail it on views
+written from the global-route database of route-3. The GDS part of the check
+and the lost-label case have not yet run on a routed GDS. The views handed over now were made from
 run eco-2 (``make handoff MSU_RUN_NAME=eco-2``), and every view was written
 and passed the target's own read-back checks.
 
