@@ -56,12 +56,17 @@ route stage.
 Detailed route (commit aafa177)
 -------------------------------
 
-The detailed router started at 13:39 on twelve threads. Its first two passes
-were slower and left more violations than in route-2::
+The detailed router started at 13:39 on twelve threads. Its passes were
+slower than in route-2 and left somewhat more violations::
 
     pass    route-3            route-2
     0       24,367   0:58      21,077   0:31
     1        4,673   1:19       4,136   0:45
+    2        3,912   1:10       3,373   0:39
+    3          277   0:48         268   0:26
+
+Pass 4 started at 17:57, four hours and 18 minutes in, against 2 hours 21
+minutes for route-2 to the same point.
 
 After pass 0, 8,307 of the 24,367 are M2 end-of-line keep-outs (route-2:
 7,749). M2 carries 63,064 um against 60,841. The leaf pass of the global

@@ -159,6 +159,6 @@ rest on the typical-only SRAM and register-file views are estimates.
      - +39.7 (SS), +7.2 (FF) at global route
      - 0 at global route; the first route stage stopped on 4 in its clock
        trunk pass
-     - 4,673 after router pass 1
+     - 277 after router pass 3
      - 7,749 cell area, 56,210 cells
      - `route-3 <route-3.rst>`_

@@ -35,8 +35,9 @@ four global-route overflows. The fix (commit aafa177) routes the clock trunk
 and the clock leaves in separate global-route passes, so that the leaves get
 guides on M2 to M5 with their share of the capacity. At global route the run
 has setup +50.6 ps and hold +39.7 ps at SS and +7.2 ps at FF, without
-overflow, and 56,210 cells ([runs/route-3.rst](runs/route-3.rst)). Its routed
-figures are not in yet.
+overflow, and 56,210 cells ([runs/route-3.rst](runs/route-3.rst)). Its
+detailed route is slower than route-2's and had 277 violations left after
+four of its passes at 4 h 18 min. Its routed figures are not in yet.
 
 | target (from the specification) | measured | run |
 |---|---|---|
