@@ -64,9 +64,12 @@ slower than in route-2 and left somewhat more violations::
     1        4,673   1:19       4,136   0:45
     2        3,912   1:10       3,373   0:39
     3          277   0:48         268   0:26
+    4           33   0:18          60   0:08
+    5, 6, 7     15, 14, 14         16, 10, 10
+    8            0   0:44           0   0:23
 
-Pass 4 started at 17:57, four hours and 18 minutes in, against 2 hours 21
-minutes for route-2 to the same point.
+The router ended with no violation after nine passes, in 5 hours 44 minutes
+(route-2: 3 hours 10 minutes) with a peak of 33.2 GB.
 
 After pass 0, 8,307 of the 24,367 are M2 end-of-line keep-outs (route-2:
 7,749). M2 carries 63,064 um against 60,841. The leaf pass of the global
@@ -78,3 +81,32 @@ gate's subtree. Such a net needs no double spacing once the gate drives its
 registers directly, and the rule on M2 and M3 is the likely cause of the
 slower passes. Clearing it on leaf nets after the tree is the next change to
 judge at global route; it was not made in this run.
+
+Clock layers on the routed database
+-----------------------------------
+
+``checks/check_layout.py --only clock_layers,reserved`` on ``5_2_route.odb``::
+
+    ok    no signal or clock wire on a reserved M6/M7 track (0 shapes: [])
+    ok    1693 leaf clock nets found
+    ok    1360 trunk clock nets, 4362.3 um on M6/M7
+    FAIL  leaf clock wire only on M1 to M5 (225 shapes above: ['u_training.u_update_queue.g_entry\\[9\\].u_clock_gate.gated_clk_clone_646 M6', ...])
+    FAIL  trunk clock wire on M6 and M7, lower layers only in jogs up to 1.0 um (1342.6 um in jogs; 169 longer: ['clknet_leaf_12_core_clk M2 1.06 um', 'core_clk_regs M3 1.30 um', 'core_clk M4 8.04 um', ...])
+
+The leaf pass gave every leaf net guides on M2 to M5 alone, with its share of
+the capacity, and the detailed router still left them for M6 and M7 in 225
+places (route-2: 242), first at the clones of the update queue's clock gates.
+The cause is therefore not the global router's capacity but local crowding
+at the update queue, where the router takes paths outside the guides. The
+trunk now has 169 nets with lower-layer jogs over 1 um (route-2: 42). This
+was the third attempt on the clock-layer target (eco-1 with all clock nets
+on M2 to M7, route-2 with leaf guides moved down, route-3 with a leaf pass
+of their own). The item stays listed with its best figures, 225 leaf shapes
+(route-3) and 42 trunk nets (route-2).
+
+Not run in this session
+-----------------------
+
+The session had to land while the final stage was running. The final
+report, the ECO, the whole ``signoff`` run, the own checks and the hand-off
+views of route-3 were not reached.

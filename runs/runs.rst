@@ -152,13 +152,13 @@ rest on the typical-only SRAM and register-file views are estimates.
      - `cts-3 <cts-3.rst>`_
    * - route-3
      - 22a2cc2 (flow 225ec6e, then aafa177 from the route stage)
-     - ``make signoff`` from a clean checkout: global route, detailed route
-       under way
+     - ``make signoff`` from a clean checkout: detailed route (5 h 44 min),
+       final stage not reached
      - +50.6 at global route
      - 0
      - +39.7 (SS), +7.2 (FF) at global route
      - 0 at global route; the first route stage stopped on 4 in its clock
        trunk pass
-     - 277 after router pass 3
+     - 0 router violations after 9 passes
      - 7,749 cell area, 56,210 cells
      - `route-3 <route-3.rst>`_

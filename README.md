@@ -28,16 +28,18 @@ fails. RTL freeze is on the RTL of commit 22a2cc2, and the outline is fixed
 the figures of that RTL with the flow of commit 51822d1 and the ECO stage of
 commit 33df7d9 unless it says otherwise.
 
-`make signoff` from a clean checkout is under way as run route-3, with the
-clock gates cloned by location and sized by count and a delay cell on every
-scan link between leaf nets. Its first attempt stopped at the route stage on
-four global-route overflows. The fix (commit aafa177) routes the clock trunk
-and the clock leaves in separate global-route passes, so that the leaves get
-guides on M2 to M5 with their share of the capacity. At global route the run
-has setup +50.6 ps and hold +39.7 ps at SS and +7.2 ps at FF, without
-overflow, and 56,210 cells ([runs/route-3.rst](runs/route-3.rst)). Its
-detailed route is slower than route-2's and had 277 violations left after
-four of its passes at 4 h 18 min. Its routed figures are not in yet.
+`make signoff` from a clean checkout ran as route-3, with the clock gates
+cloned by location and sized by count and a delay cell on every scan link
+between leaf nets. Its first attempt stopped at the route stage on four
+global-route overflows. The fix (commit aafa177) routes the clock trunk and
+the clock leaves in separate global-route passes. At global route the run has
+setup +50.6 ps and hold +39.7 ps at SS and +7.2 ps at FF, without overflow,
+and 56,210 cells. The detailed route ended with no violation after 5 h 44 min
+(route-2: 3 h 10 min). The clock-layer check on that database still fails,
+with 225 leaf shapes on M6 and M7 and 169 trunk nets with long lower-layer
+jogs, after three attempts ([runs/route-3.rst](runs/route-3.rst)). The final
+report, the ECO, the `signoff` run and the own checks of route-3 were not
+reached in the session, so its slack, clock slew and verdict are not known.
 
 | target (from the specification) | measured | run |
 |---|---|---|
@@ -52,7 +54,7 @@ four of its passes at 4 h 18 min. Its routed figures are not in yet.
 | SLVT at most 25% of cells | 10.5% | eco-2 |
 | static IR drop under 3% per rail | 1.18% (VDD, 8.2 mV) and 0.86% (VSS, 6.0 mV), estimate | eco-2 (signoff) |
 | no block wire on reserved tracks | no signal or clock shape on a reserved M6 or M7 track | eco-2 (own check) |
-| clock trunk on M6 and M7, leaves on M2 to M5 | 242 leaf shapes on M6 and M7, and 42 trunk nets with lower-layer jogs over 1 um | eco-2 (own check), open |
+| clock trunk on M6 and M7, leaves on M2 to M5 | 242 leaf shapes on M6 and M7, and 42 trunk nets with lower-layer jogs over 1 um (eco-2); 225 and 169 on the route-3 detailed route | eco-2, route-3 (own check), open after three attempts |
 | placement padding through routing | one site on both sides of every cell with six or more signal pins | eco-2 (own check) |
 | a buffer at every switching port | every port, `scan_in` and `scan_out` included | eco-2 (signoff) |
 | DRC and LVS | router: 0 violations; drc (44 of 216 windows, stock rules aside) and lvs pass | eco-2 (signoff) |
