@@ -104,9 +104,45 @@ on M2 to M7, route-2 with leaf guides moved down, route-3 with a leaf pass
 of their own). The item stays listed with its best figures, 225 leaf shapes
 (route-3) and 42 trunk nets (route-2).
 
+Final report and the ECO stage
+------------------------------
+
+The final stage read the extracted SPEF at each corner::
+
+    6_final: slow   setup wns     40.3 tns        0.0  hold wns     32.4 tns        0.0 (ps)
+    6_final: fast   setup wns    365.0 tns        0.0  hold wns     -3.6 tns       -3.7 (ps)
+    6_final: cells 56210  cell area 7748.6 um2  slvt 5445 (9.7%)
+
+Setup lost 10.3 ps from global route (route-2: 36.5 ps) and is met with
+40 ps to spare before any ECO. Hold at FF fell from +7.2 to -3.6 ps. A
+``signoff run --only slack`` on this database (a copy of the configuration
+pointed at ``6_final.odb`` before the ECO, ``--out`` of its own) agrees::
+
+    fail hold/func/FF: -0.003573 ns (at least 0), u_steering.slot_ssid_q[4]$_DFF_P_/QN to
+         u_in_flight_table.g_bank[1].u_regfile.u_macro/wdata_in[38]; 2 of 15801 endpoints miss
+
+The worst hold path now ends at a register-file data input, not on a scan
+link. The scan links between leaf nets, each with its delay cell, all meet
+hold. The register-file timing view is typical only, so this figure is an
+estimate.
+
+The ECO stage then stopped on a crash in its hold pass, after its setup pass
+had found nothing to change::
+
+    worst slack max 40.31
+    worst slack min -3.57
+    [INFO FLW-0991] ECO: 0 cells moved to SLVT
+    Signal 11 received
+     2# sta::Path::vertex(sta::StaState const*) const in /usr/local/bin/openroad.bin
+
+The crash is in the timer, while the hold pass walks the pins of the paths
+that ``find_timing_paths -path_delay min`` returns. The eco-2 ECO ran the same
+script without a crash on a database whose worst hold path was a scan link.
+It was not diagnosed further in this session.
+
 Not run in this session
 -----------------------
 
-The session had to land while the final stage was running. The final
-report, the ECO, the whole ``signoff`` run, the own checks and the hand-off
-views of route-3 were not reached.
+With the ECO stopped, ``make signoff`` ended at the layout target. The whole
+``signoff`` run, the own checks and the hand-off views of route-3 were not
+reached, and the clock slew at the typical corner was not measured.

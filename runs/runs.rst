@@ -153,10 +153,10 @@ rest on the typical-only SRAM and register-file views are estimates.
    * - route-3
      - 22a2cc2 (flow 225ec6e, then aafa177 from the route stage)
      - ``make signoff`` from a clean checkout: detailed route (5 h 44 min),
-       final stage not reached
-     - +50.6 at global route
+       final report; the ECO stage crashed in its hold pass
+     - +40.3
      - 0
-     - +39.7 (SS), +7.2 (FF) at global route
+     - +32.4 (SS), -3.6 (FF, 2 endpoints, register-file input)
      - 0 at global route; the first route stage stopped on 4 in its clock
        trunk pass
      - 0 router violations after 9 passes

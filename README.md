@@ -37,9 +37,12 @@ setup +50.6 ps and hold +39.7 ps at SS and +7.2 ps at FF, without overflow,
 and 56,210 cells. The detailed route ended with no violation after 5 h 44 min
 (route-2: 3 h 10 min). The clock-layer check on that database still fails,
 with 225 leaf shapes on M6 and M7 and 169 trunk nets with long lower-layer
-jogs, after three attempts ([runs/route-3.rst](runs/route-3.rst)). The final
-report, the ECO, the `signoff` run and the own checks of route-3 were not
-reached in the session, so its slack, clock slew and verdict are not known.
+jogs, after three attempts. The final report gives setup +40.3 ps and hold
++32.4 ps at SS and -3.6 ps at FF on two register-file inputs; no scan link
+misses hold now. The ECO stage then crashed in the timer during its hold
+pass, so the `signoff` run, the own checks and the hand-off views of route-3
+were not reached, and its clock slew and verdict are not known
+([runs/route-3.rst](runs/route-3.rst)).
 
 | target (from the specification) | measured | run |
 |---|---|---|
