@@ -140,6 +140,13 @@ that ``find_timing_paths -path_delay min`` returns. The eco-2 ECO ran the same
 script without a crash on a database whose worst hold path was a scan link.
 It was not diagnosed further in this session.
 
+.. image:: route-3.png
+   :width: 300
+
+The final database of route-3 before the ECO, drawn for reading by
+``flow/layout_picture.py --reading``: macros in grey, M6 and M7 wiring in
+blue, the clock trunk in red.
+
 Not run in this session
 -----------------------
 
