@@ -138,7 +138,18 @@ had found nothing to change::
 The crash is in the timer, while the hold pass walks the pins of the paths
 that ``find_timing_paths -path_delay min`` returns. The eco-2 ECO ran the same
 script without a crash on a database whose worst hold path was a scan link.
-It was not diagnosed further in this session.
+A second try in a scratch folder walked each path end's points with
+``get_property`` in place of ``[$path_end path] pins``, and the timer then
+stopped on an assertion at the same place::
+
+    stl_vector.h:1149: ... operator[] ... [with _Tp = sta::TableBlock<sta::Edge>*; ...]
+    Signal 6 received
+     6# sta::Path::prevArc(sta::StaState const*) const
+
+No cell had been swapped at that point, so the timer's path data is already
+bad when the hold pass walks its first path. This is the same TableBlock
+assertion that stopped register swaps in eco-2. It was not diagnosed further
+in this session, and the ECO script is unchanged.
 
 .. image:: route-3.png
    :width: 300
