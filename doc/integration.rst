@@ -115,9 +115,14 @@ behind the clock gates untimed, because an ICG with its test enable held at 1
 passes no rising edge, so the check only prints their count there. Sign-off
 times them. ``make handoff-check-cases`` spoils a copy of the views with a
 moved pin, a lost GDS label or a constraint on a missing port, each of which
-must fail the check. The first and the last were seen to fail it on views
-written from the global-route database of route-3. The GDS part of the check
-and the lost-label case have not yet run on a routed GDS. The views handed over now were made from
+must fail the check. The moved pin and the stray constraint were seen to
+fail it on views written from the global-route database of route-3, and the
+lost label on views written from its final database before the ECO. On those
+views (``make handoff MSU_RUN_NAME=route-3-before-eco``) all 12 items pass,
+and the read-back gives setup +40.3 ps and hold +32.4 ps at SS and -3.6 ps at
+FF, as sign-off's slack check does on that database. Each read-back reports
+233 drivers without parasitics in the SPEF. The check prints this count and
+does not judge it, and the nets have not been looked at yet. The views handed over now were made from
 run eco-2 (``make handoff MSU_RUN_NAME=eco-2``), and every view was written
 and passed the target's own read-back checks.
 

@@ -158,6 +158,24 @@ The final database of route-3 before the ECO, drawn for reading by
 ``flow/layout_picture.py --reading``: macros in grey, M6 and M7 wiring in
 blue, the clock trunk in red.
 
+Hand-off views before the ECO
+-----------------------------
+
+To try the new read-back check on a routed GDS, we wrote the views from the
+final database before the ECO (``make handoff
+MSU_RUN_NAME=route-3-before-eco``, into a folder of their own). They are not
+for hand-off. ``make handoff-check`` passes all 12 items::
+
+    ok    every signal pin of the abstract drawn and labelled in the GDS on its layer (0 not: [])
+    ok    22 of 22 supply pin shapes of the abstract drawn in the GDS on M9
+    ok    netlist with slow SPEF and func SDC read back: 2 clocks, setup 40.3 ps, hold 32.4 ps
+    ok    netlist with fast SPEF and func SDC read back: 2 clocks, setup 370.6 ps, hold -3.6 ps
+    check_handoff: 12 passed, 0 failed
+
+The lost-label case fails it as it should::
+
+    ok    handoff_label_lost: FAIL  every signal pin of the abstract drawn and labelled in the GDS on its layer (1 not: ['steer_uop[0] M4'])
+
 Not run in this session
 -----------------------
 
