@@ -70,8 +70,8 @@ Figures that rest on the typical-only SRAM and register-file views, power and
 IR drop among them, are estimates. Every run is recorded in
 [runs/runs.rst](runs/runs.rst). A CI rehearsal of `.ci/run` at commit df52444
 in a fresh clone with an empty HOME passed in about 34 minutes (an earlier
-one at 872a318 passed beside the route-2 run). `make signoff` has not yet been run end to
-end from a clean checkout on this flow; the stages were run one by one.
+one at 872a318 passed beside the route-2 run). `make signoff` from a clean checkout (route-3)
+ran through the final report and stopped in the ECO stage.
 
 ## Tools
 
