@@ -70,9 +70,10 @@ layout:
 	$(MAKE) synth floorplan place cts grt route final eco
 
 # Every step runs even after a failure, and the target fails if any did.
+# The sign-off figures go to runs/signoff.csv (--record).
 signoff: layout
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
 	python3 checks/check_floorplan.py || status=1; \
 	for target in floorplan-check-cases layout-checks layout-check-cases scan-shift xprop handoff \
 	    handoff-check handoff-check-cases; do \

@@ -68,35 +68,41 @@ set hold_margin $::env(MSU_ECO_HOLD_MARGIN)
 set slower {_SL _L _L _R}
 set held 0
 for {set pass 1} {$pass <= 10} {incr pass} {
-  set candidates [dict create]
+  # The instances of all failing paths are collected before any slack is
+  # read at a pin: such a read runs the timer again and leaves the path ends
+  # of find_timing_paths pointing at freed path data (route-3 crashed there).
+  set on_paths [dict create]
   foreach path_end [find_timing_paths -path_delay min -group_path_count 500 \
                       -endpoint_path_count 1 -slack_max $hold_margin] {
     foreach pin [[$path_end path] pins] {
       set inst [$pin instance]
       if {$inst eq "NULL" || ![$inst is_leaf]} continue
-      set dbinst [sta::sta_to_db_inst $inst]
-      set master [$dbinst getMaster]
-      if {[$master isBlock] || [msu_drives_clock $dbinst]} continue
-      set name [$master getName]
-      set twin ""
-      foreach {from to} $slower {
-        if {[string match *$from $name]} {
-          set twin [string range $name 0 end-[string length $from]]$to
-          break
-        }
-      }
-      if {$twin eq ""} continue
-      set twin_master [$db findMaster $twin]
-      if {$twin_master eq "NULL"} continue
-      if {[$master isSequential]} continue
-      set tight 0
-      foreach cell_pin [get_pins -of_objects $inst] {
-        set setup_slack [get_property $cell_pin slack_max]
-        if {$setup_slack ne "INF" && $setup_slack < $margin + 60} { set tight 1 }
-      }
-      if {$tight} continue
-      dict set candidates $dbinst $twin_master
+      dict set on_paths $inst 1
     }
+  }
+  set candidates [dict create]
+  foreach inst [dict keys $on_paths] {
+    set dbinst [sta::sta_to_db_inst $inst]
+    set master [$dbinst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [msu_drives_clock $dbinst]} continue
+    set cell [$master getName]
+    set twin ""
+    foreach {from to} $slower {
+      if {[string match *$from $cell]} {
+        set twin [string range $cell 0 end-[string length $from]]$to
+        break
+      }
+    }
+    if {$twin eq ""} continue
+    set twin_master [$db findMaster $twin]
+    if {$twin_master eq "NULL"} continue
+    set tight 0
+    foreach cell_pin [get_pins -of_objects $inst] {
+      set setup_slack [get_property $cell_pin slack_max]
+      if {$setup_slack ne "INF" && $setup_slack < $margin + 60} { set tight 1 }
+    }
+    if {$tight} continue
+    dict set candidates $dbinst $twin_master
   }
   if {![dict size $candidates]} break
   dict for {dbinst twin_master} $candidates {
