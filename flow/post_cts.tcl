@@ -164,6 +164,28 @@ foreach gate [$block getInsts] {
 }
 utl::info FLW 965 "Clock gates: $flattened gated branches flattened, $lifted gates moved above their leaf buffer"
 
+# LEAF NETS WITHOUT DOUBLE SPACING
+# The tree builder gives the root net of each subtree a double-spacing rule,
+# and each clock gate output is such a root. Once a gate drives its registers
+# directly, that net is a leaf, routed on M2 to M5 among the signals, where
+# the rule slowed the detailed router (route-3: 757 such nets, 5 h 44 min).
+# Leaf nets, those that reach a register, clock gate or macro clock pin,
+# keep the default rule; the trunk keeps its own.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      $net setNonDefaultRule NULL
+      incr cleared
+      break
+    }
+  }
+}
+utl::info FLW 970 "Clock leaves: double-spacing rule cleared on $cleared nets"
+
 set_propagated_clock [all_clocks]
 source $::env(MSU_FLOW_DIR)/clock_balance.tcl
 
