@@ -176,9 +176,85 @@ The lost-label case fails it as it should::
 
     ok    handoff_label_lost: FAIL  every signal pin of the abstract drawn and labelled in the GDS on its layer (1 not: ['steer_uop[0] M4'])
 
-Not run in this session
------------------------
+The ECO crash (commit 0b2d205)
+------------------------------
 
-With the ECO stopped, ``make signoff`` ended at the layout target. The whole
-``signoff`` run, the own checks and the hand-off views of route-3 were not
-reached, and the clock slew at the typical corner was not measured.
+Three scratch sessions on the pre-ECO database (``6_eco_start.odb``, its SPEF
+read at both corners) narrowed the crash down:
+
+- A session that only walked the pins of every hold path under 10 ps
+  (``find_timing_paths -path_delay min``, 16 path ends) ended cleanly.
+- ``flow/eco.tcl`` as it stood crashed in the same place with and without its
+  ``set_propagated_clock [all_clocks]`` line, so the clock setting is not
+  the cause.
+- The difference between the first session and the ECO script is that the
+  ECO's hold pass read ``slack_max`` at the pins of each cell between one
+  path end and the next. Such a read runs the timer again, and the path ends
+  still to be walked then point at path data that the timer has freed.
+
+The hold pass now collects the instances of all failing paths first and
+reads the setup slack at their pins only afterwards. On the same database::
+
+    [INFO FLW-0991] ECO: 0 cells moved to SLVT
+    [INFO FLW-0993] ECO hold pass 1: 20 cells to a slower flavour, worst hold slack 0.5 ps
+    [INFO FLW-0993] ECO hold pass 2: 3 cells to a slower flavour, worst hold slack 1.8 ps
+    [INFO FLW-0994] ECO: 23 cells moved to a slower flavour for hold
+    worst slack max 40.31
+    worst slack min 1.76
+
+The worst setup slack stayed at +40.3 ps. The 23 cells lie on the paths into
+the register-file data inputs, such as ``place6216`` (``BUFx2`` LVT to RVT)
+and ``_48242_`` (``AOI21x1`` SLVT to LVT) on the path to ``wdata_in[38]``.
+The register exclusion in the hold pass stays, although the assertion that
+led to it in eco-2 was probably the same fault.
+
+A ``signoff run --only clocks,slack`` on this ECO database (a copy of the
+configuration with its own ``--out``) passed all 36 slack items, so the two
+hold rows left ``signoff/pending``. Its clocks check was stopped before it
+ended, once the typical-corner timing tables were written: the worst register
+clock pin slew in them is 36 ps at TT and 51 ps at SS (limit 60 ps), at the
+clock pin of a register file, so the two slew rows left the list as well.
+
+First whole sign-off (commit 3ccbad5): slew at SS
+------------------------------------------------
+
+``make signoff MSU_RUN_NAME=route-3`` in a fresh clone with the kept
+``build/`` reran only the ECO stage (the stage keys found synthesis to the
+final report unchanged) and then the ``signoff`` run::
+
+    SIGNOFF FAIL brayer_msu (not signed off): 26 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    FAIL  electrical   11 of 13 items passed, 384 s
+            fail slew/func/SS: 5 pins over; worst place8085/A 0.344 ns (at most 0.32), place8086/A 0.3438 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 387 s
+    PASS  ir           2 of 2 items passed, 1322 s
+
+The five pins are on one net, the output of the ring configuration register
+``u_ring.u_config_crossing.core_config[7]`` (``SDFHx1``, LVT), which drives
+two placement buffers, a scan delay cell and one gate; the register's own
+``QN`` reads 331 ps. Repair at global route meets the 320 ps limit by its
+estimate, and the extracted wiring put this net 7.5% over it. That clone sat
+outside the project's parent folder, so the lock check had nothing to
+compare; ``signoff run --only lock`` in the working checkout passes. The
+layout checks on the ECO database gave SLVT 9.7%, ``core_clk`` skew 55.5 ps,
+no wire on a reserved track, padding held, and the clock-layer items as
+before (225 leaf shapes, 169 trunk nets). The run was stopped there, during
+the own checks, to start again with the change below.
+
+Two changes follow:
+
+- The ECO stage (commit 7bf3b0b) ends with a pass that moves the driver of
+  each net with a pin over 300 ps to its next faster flavour, registers
+  included. On the route-3 database it moves ``core_config[7]`` to
+  ``SDFHx1_ASAP7_75t_SL``, after which the flow's timer reads 300.5 ps at
+  ``place8085/A``. In the same session the timer then read -1,195 ps of setup
+  slack; a session of its own on the written database reads +40.3 ps and
+  hold +1.8 ps, so the pass comes last and the final report, which reads the
+  database afresh, gives the ECO's figures.
+- Repair aims 20% under the slew limit (``SLEW_MARGIN``, commit c6f5a18),
+  for the next run from the floorplan.
+
+The route-3 stages were made by the flow files of commit 3ccbad5, and the
+main line has since changed the tree stage and the repair settings for
+route-4. The sign-off of route-3 with the new ECO therefore runs from branch
+``route-3-signoff`` (commit daaa689: 3ccbad5 with the ECO change on top), in
+a clone under the project's parent folder, so that the lock is compared too.
