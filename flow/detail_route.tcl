@@ -65,10 +65,10 @@ foreach net $trunk {
   }
 }
 
-# The global router keeps a few leaf guides on M6 or M7 where M2 to M5 has
-# no room: route-4 left 6 guides on two leaf nets, one of them at the north
-# edge between the SRAM pair and the die edge. They are listed here, and the
-# clock-layer check judges the routed layout.
+# The global router can leave a few leaf guides on M6 or M7 although this
+# pass holds clock nets to M2 to M5: route-4 left 6 guides on two leaf nets,
+# one of them near (110.6, 175) um at the north edge. They are listed, and
+# the clock-layer check judges the routed layout.
 set leaf_high 0
 set high_nets {}
 foreach net $leaves {
