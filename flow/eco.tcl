@@ -67,6 +67,7 @@ utl::info FLW 991 "ECO: $swapped cells moved to SLVT"
 set hold_margin $::env(MSU_ECO_HOLD_MARGIN)
 set slower {_SL _L _L _R}
 set held 0
+set slowed [dict create]
 for {set pass 1} {$pass <= 10} {incr pass} {
   # The instances of all failing paths are collected before any slack is
   # read at a pin: such a read runs the timer again and leaves the path ends
@@ -107,6 +108,7 @@ for {set pass 1} {$pass <= 10} {incr pass} {
   if {![dict size $candidates]} break
   dict for {dbinst twin_master} $candidates {
     $dbinst swapMaster $twin_master
+    dict set slowed $dbinst 1
     incr held
   }
   utl::info FLW 993 [format "ECO hold pass %d: %d cells to a slower flavour, worst hold slack %.1f ps" \
@@ -115,6 +117,67 @@ for {set pass 1} {$pass <= 10} {incr pass} {
 utl::info FLW 994 "ECO: $held cells moved to a slower flavour for hold"
 report_worst_slack -max
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# THRESHOLD SWAP ON SLEW
+# The driver of each net with a pin over 300 ps of slew at either corner,
+# 20 ps inside the cells' 320 ps limit, takes the next faster flavour (RVT to
+# LVT, LVT to SLVT), registers included; the footprint stays. In route-3 one
+# register output net came out at 344 ps on the extracted layout after repair
+# had met the limit by its global-route estimate. Cells that the hold pass
+# slowed keep their flavour. The tighter limit holds in this session only.
+# This pass comes last: after a register changes flavour the timer of this
+# session reads wrong setup slack (-1,195 ps on route-3, +40.3 ps in a
+# session of its own on the written database), so the figures of the ECO
+# are those of the final report, which reads the database afresh.
+proc msu_slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+set block [ord::get_db_block]
+set faster {_R _L _L _SL}
+set_max_transition 300 [current_design]
+set pins [msu_slew_pins]
+set candidates [dict create]
+foreach pin $pins {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} continue
+  set net [$iterm getNet]
+  if {$net eq "NULL"} continue
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set dbinst [$driver getInst]
+    set master [$dbinst getMaster]
+    if {[$master isBlock] || [msu_drives_clock $dbinst]} continue
+    if {[dict exists $slowed $dbinst]} continue
+    set cell [$master getName]
+    set twin ""
+    foreach {from to} $faster {
+      if {[string match *$from $cell]} {
+        set twin [string range $cell 0 end-[string length $from]]$to
+        break
+      }
+    }
+    if {$twin eq ""} continue
+    set twin_master [$db findMaster $twin]
+    if {$twin_master eq "NULL"} continue
+    dict set candidates $dbinst $twin_master
+  }
+}
+dict for {dbinst twin_master} $candidates {
+  utl::info FLW 998 "ECO slew: [$dbinst getName] [[$dbinst getMaster] getName] to [$twin_master getName]"
+  $dbinst swapMaster $twin_master
+}
+utl::info FLW 999 "ECO: [llength $pins] pins over 300 ps, [dict size $candidates] drivers moved to a faster flavour for slew"
 
 # SUPPLY STACKS ON THE OTHER RAIL
 # A supply via from M5 up whose M5 landing overlaps an M5 strap of the other
