@@ -122,9 +122,16 @@ views (``make handoff MSU_RUN_NAME=route-3-before-eco``) all 12 items pass,
 and the read-back gives setup +40.3 ps and hold +32.4 ps at SS and -3.6 ps at
 FF, as sign-off's slack check does on that database. Each read-back reports
 233 drivers without parasitics in the SPEF. The check prints this count and
-does not judge it, and the nets have not been looked at yet. The views handed over now were made from
-run eco-2 (``make handoff MSU_RUN_NAME=eco-2``), and every view was written
-and passed the target's own read-back checks.
+does not judge it, and the nets have not been looked at yet.
+
+The views handed over now were made by ``make signoff`` of run route-3 at
+commit daaa689 (``make handoff MSU_RUN_NAME=route-3``), from the database that
+signed off. ``make handoff-check`` passes all 12 items on them, and the
+read-back gives setup +40.3 ps and hold +32.4 ps at SS and +1.8 ps at FF, as
+sign-off does. Their manifest says "with uncommitted changes": the only such
+change was ``runs/signoff.csv``, which the sign-off run of ``make signoff``
+writes before the views are made, and the manifest now leaves that file out
+of the test.
 
 Outline, pins and abstract
 ==========================
@@ -271,9 +278,9 @@ configuration bundle and the counter snapshot are held stable under a
 request and acknowledge handshake while the other side captures them.
 
 The insertion delay of ``core_clk`` from its pin to the port registers is
-364 ps on average at the slow corner, 266 ps at the typical and 211 ps at the
-fast one, with 18 ps between the earliest and the latest port register at the
-slow corner (sign-off run eco-2a, same layout as eco-2). The timing models carry
+322 ps on average at the slow corner, 236 ps at the typical and 188 ps at the
+fast one, and the latest port register is clocked 30.5 ps after that mean at
+the slow corner (sign-off of run route-3). The timing models carry
 it as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
 ``core_clk`` pin, and the layout check (``checks/check_layout.py``, skew)
 prints the mean, earliest and latest register arrival at the slow corner.
@@ -363,11 +370,13 @@ except in the timing models, which have no driving cell.
      - 4,000, held at 1
 
 The output registers sit within a few micrometres of the east edge, because
-the east output has the tightest budget. In run eco-2 every port meets its
-budget. The worst output path has +327 ps of setup slack at the slow corner
-(``steer_uop[2]``) and +46 ps of hold slack at the fast one
-(``steer_uop[492]``), and no input path is worse than the block's worst setup
-path of +14.3 ps, which is internal.
+the east output has the tightest budget. In run route-3 every port meets its
+budget in mode func. The worst output path has +300.5 ps of setup slack at
+the slow corner (``scan_out[1]``) and +35.1 ps of hold slack at the fast one
+(``steer_uop[397]``). The worst input path has +111.3 ps of setup slack at
+the slow corner (``core_rst_n`` to the enable of a clock gate of the result
+stage) and +8.9 ps of hold slack at the fast one (``scan_in[3]`` to the scan
+input of its first flop).
 
 Resets and obligations of the environment
 =========================================
@@ -448,7 +457,7 @@ Scan is full. Every flop is the scan flop ``SDFH`` (x1 to x4), whose only
 output is QN, so every stage inverts. A chain of odd length has an inverter
 ahead of ``scan_out``, so each chain passes its input unchanged after its
 length in shift cycles. The macros are not in the chains. The lengths below
-are those of run grt-3.
+are those of run route-3, where ``make scan-shift`` passed all nine chains.
 
 .. list-table::
    :header-rows: 1
@@ -524,14 +533,16 @@ pins.
      - not in this block
    * - block grid, M9 pins to the worst cell or macro pin
      - 8
-     - 8.2 (1.18%)
-     - 6.0 (0.86%)
+     - 6.26 (0.89%)
+     - 6.55 (0.94%)
    * - total per rail
      - 21
      -
      -
 
-The power of the block is 67.9 mW (run eco-2). Sign-off takes its activity from
+The drops are those of run route-3, at the macro clock buffers on the north
+edge. The power of the block is 75.2 mW at the typical corner, 47.7 mW of it
+in the macros and 13.5 mW in the clock tree (run route-3). Sign-off takes its activity from
 the ``workload`` run of the testbench (``signoff/brayer_msu.toml``,
 ``[power] workload = "test=workload"``). In that run rename offers a group
 in each cycle with 95% of the micro-ops valid, 30% of them loads and 20%
@@ -543,22 +554,20 @@ an estimate.
 Known limits and open items
 ===========================
 
-The block is not signed off. The figures below come from run eco-2, and every
-item that remains open stands in ``signoff/pending``.
+The block signs off (``SIGNOFF PASS``, run route-3). The items below remain,
+and every open one stands in ``signoff/pending``.
 
-- Hold misses by 1.3 ps at the fast corner on one scan link
-  (``u_dispatch.group[340]`` to ``u_stage2.data_out[209]``), in modes func
-  and shift. The path is inside the block and does not touch a port.
-- The clock slew at the registers of the 133 clock gates that drive their
-  registers directly is 121 ps at the typical corner, against the sign-off
-  limit of 60 ps. Port-register skew and the block's port budgets are met.
-- The project's clock-layer check fails: 242 leaf clock shapes lie on M6 and
-  M7, and 42 trunk nets have lower-layer jogs over 1 um. No wire of the block
-  lies on a reserved track.
-- The block's VDD drop is 8.2 mV, 0.2 mV over its share of the chip's budget
-  (doc/plan.rst, Power grid), at one clock buffer on the north edge.
+- The project's clock-layer check fails: 225 leaf clock shapes lie on M6 and
+  M7, first at the cloned clock gates of the update queue, and 169 trunk nets
+  have lower-layer jogs over 1 um (route-3). No wire of the block lies on a
+  reserved track.
+- Hold at the fast corner has +1.8 ps on the register-file data inputs after
+  the ECO; flat timing at the level of the core may read a few picoseconds
+  less.
 - Timing through the macros, power and IR drop rest on typical-only macro
   views and are estimates.
 - The sign-off DRC deck ran on 44 of the die's 216 windows, and the open
   channels of the abstract over the reserved tracks have not been tried by a
   router at the level of the core.
+- Each SPEF read-back reports 233 drivers without parasitics; the nets have
+  not been looked at.

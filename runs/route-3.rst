@@ -258,3 +258,43 @@ main line has since changed the tree stage and the repair settings for
 route-4. The sign-off of route-3 with the new ECO therefore runs from branch
 ``route-3-signoff`` (commit daaa689: 3ccbad5 with the ECO change on top), in
 a clone under the project's parent folder, so that the lock is compared too.
+
+Sign-off (branch commit daaa689): SIGNOFF PASS
+----------------------------------------------
+
+``make signoff MSU_RUN_NAME=route-3`` in a fresh clone of commit daaa689
+beside the working checkout, with the kept ``build/``. The stage keys found
+synthesis to the final report unchanged, so only the ECO stage ran before
+the ``signoff`` run. The ECO log::
+
+    [INFO FLW-0991] ECO: 0 cells moved to SLVT
+    [INFO FLW-0994] ECO: 23 cells moved to a slower flavour for hold
+    [INFO FLW-0998] ECO slew: u_ring.u_config_crossing.core_config\[7\]$_SDFF_PN0_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL
+    [INFO FLW-0999] ECO: 29 pins over 300 ps, 1 drivers moved to a faster flavour for slew
+
+    6_final (ECO): slow  setup wns 40.3  hold wns 32.4 | fast hold wns 1.8 (ps)
+                   cells 56210  cell area 7748.6 um2  slvt 5436 (9.7%)
+
+The ``signoff`` run (``-j 6``, 28 minutes)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  electrical   13 of 13 items passed, 406 s
+    PASS  slack        36 of 36 items passed, 407 s
+    PASS  clocks       16 of 16 items passed, 1521 s
+    PASS  drc          3 of 3 items passed, 1668 s
+    PASS  mutants      2 of 2 items passed, 1708 s
+    SIGNOFF PASS brayer_msu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Main figures (``runs/signoff.csv`` and the run's report):
+
+- Setup +40.3 ps at SS (func); hold +32.4 ps at SS and +1.8 ps at FF. Timing
+  through the macros rests on their typical-only views and is an estimate.
+- ``core_clk`` insertion 322 ps at SS, 236 ps at TT, 188 ps at FF (mean at
+  the registers); skew 55.1 ps; port-register skew 30.5 ps (limit 62.5 ps);
+  clock slew 30.2 ps at TT (limit 60 ps).
+- IR drop 6.26 mV (0.89%) on VDD and 6.55 mV (0.94%) on VSS, static, fed at
+  the M9 pins, an estimate (macro power from typical views).
+- Power 75.2 mW on the workload at TT (macros 47.7 mW, clock 13.5 mW), an
+  estimate.
+- 56,398 placed cells, 442,445 um of wire, 0 router violations, 0 DRC
+  violations in the deck's 44 of 216 windows, LVS clean.

@@ -151,14 +151,17 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 7,634 cell area, 54,773 cells; gated clock slew at SS 50.7 ps
      - `cts-3 <cts-3.rst>`_
    * - route-3
-     - 22a2cc2 (flow 225ec6e, then aafa177 from the route stage)
+     - 22a2cc2 (flow 225ec6e, then aafa177 from the route stage, then
+       daaa689 from the ECO stage)
      - ``make signoff`` from a clean checkout: detailed route (5 h 44 min),
-       final report; the ECO stage crashed in its hold pass
+       final report; the ECO stage crashed in its hold pass (fixed
+       0b2d205); sign-off failed on slew at one net (ECO pass daaa689);
+       then SIGNOFF PASS, own checks pass but the clock layers (listed)
      - +40.3
      - 0
-     - +32.4 (SS), -3.6 (FF, 2 endpoints, register-file input)
+     - +32.4 (SS), +1.8 (FF) after the ECO; -3.6 (FF) before it
      - 0 at global route; the first route stage stopped on 4 in its clock
        trunk pass
-     - 0 router violations after 9 passes
+     - 0 router violations after 9 passes; drc and lvs pass
      - 7,749 cell area, 56,210 cells
      - `route-3 <route-3.rst>`_
