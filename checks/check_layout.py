@@ -189,6 +189,7 @@ def main():
     parser.add_argument("--spef", help="parasitics for the skew (default: next to the database, else extracted)")
     parser.add_argument("--sdc", default=os.path.join(ROOT, "constraints/brayer_msu.sdc"))
     parser.add_argument("--only", help="comma-separated subset of: skew,slvt,reserved,clock_layers,padding")
+    parser.add_argument("--offenders", action="store_true", help="print every offender of a failing item")
     args = parser.parse_args()
     if not os.path.exists(args.odb):
         sys.exit(f"FAIL: missing {args.odb}")
@@ -197,9 +198,12 @@ def main():
     failures = []
     passes = []
 
-    def check(condition, message):
+    def check(condition, message, offenders=()):
         print(("ok    " if condition else "FAIL  ") + message)
         (passes if condition else failures).append(message)
+        if not condition and args.offenders:
+            for offender in offenders:
+                print("      offender " + offender)
 
     if selected - {"skew"}:
         lines = run_openroad(LAYOUT_TCL, {"CHECK_ODB": args.odb}, "layout facts")
@@ -254,7 +258,7 @@ def main():
                     if any(overlaps_line(low, high, center, half_width) for center in centers):
                         on_track.append(f"{net['name']} {layer} ({x1 / dbu:.3f} {y1 / dbu:.3f})")
             check(reserved.get("M6") and reserved.get("M7") and not on_track,
-                  f"no signal or clock wire on a reserved M6/M7 track ({len(on_track)} shapes: {on_track[:4]})")
+                  f"no signal or clock wire on a reserved M6/M7 track ({len(on_track)} shapes: {on_track[:4]})", on_track)
 
         if "clock_layers" in selected:
             leaf_high, trunk_low, trunk_length, trunk_other = [], [], 0.0, 0.0
@@ -275,9 +279,9 @@ def main():
                             trunk_low.append(f"{net['name']} {layer} {length:.2f} um")
             check(bool(leaves), f"{len(leaves)} leaf clock nets found")
             check(bool(trunks) and trunk_length > 0, f"{len(trunks)} trunk clock nets, {trunk_length:.1f} um on M6/M7")
-            check(not leaf_high, f"leaf clock wire only on M1 to M5 ({len(leaf_high)} shapes above: {leaf_high[:4]})")
+            check(not leaf_high, f"leaf clock wire only on M1 to M5 ({len(leaf_high)} shapes above: {leaf_high[:4]})", leaf_high)
             check(not trunk_low, f"trunk clock wire on M6 and M7, lower layers only in jogs up to {ACCESS_JOG_UM} um "
-                  f"({trunk_other:.1f} um in jogs; {len(trunk_low)} longer: {trunk_low[:4]})")
+                  f"({trunk_other:.1f} um in jogs; {len(trunk_low)} longer: {trunk_low[:4]})", trunk_low)
 
         if "padding" in selected:
             rows = {}
@@ -298,7 +302,7 @@ def main():
                     if (left and cell[4] - left[6] < site) or (right and right[4] - cell[6] < site):
                         abutting.append(f"{cell[0]} at ({cell[4] / dbu:.3f} {cell[5] / dbu:.3f})")
             check(padded > 0 and site > 0, f"{padded} cells with six or more signal pins")
-            check(not abutting, f"one site of padding held on both sides ({len(abutting)} without: {abutting[:4]})")
+            check(not abutting, f"one site of padding held on both sides ({len(abutting)} without: {abutting[:4]})", abutting)
 
     if "skew" in selected:
         spef = args.spef

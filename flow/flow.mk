@@ -167,7 +167,10 @@ layout-checks:
 	python3 $(MSU_ROOT)/checks/check_layout.py --odb $(MSU_ECO_WORK)/results/6_final.odb
 
 # Each generator in tests/cases spoils a copy of the routed database for one
-# check, which must then fail.
+# check, which must then fail. A generator that prints "spoiled: NAME LAYER"
+# must also see that object among the check's offenders, since the routed
+# database may fail the same item already (route-3 fails both clock-layer
+# items, and the trunk case then passed on the old failure alone).
 MSU_LAYOUT_CASES = reserved_wire:reserved leaf_on_m6:clock_layers trunk_on_m4:clock_layers \
 	padding_lost:padding slvt_share:slvt skew:skew
 
@@ -177,8 +180,13 @@ layout-check-cases:
 	  name=$${entry%%:*}; only=$${entry##*:}; \
 	  GOOD_ODB=$(MSU_ECO_WORK)/results/6_final.odb BAD_ODB=$(MSU_CASES)/$$name.odb \
 	    openroad -no_init -no_splash -exit $(MSU_ROOT)/tests/cases/layout_$$name.tcl > $(MSU_CASES)/$$name.log 2>&1 || exit 1; \
-	  if python3 $(MSU_ROOT)/checks/check_layout.py --odb $(MSU_CASES)/$$name.odb --only $$only > $(MSU_CASES)/$$name.txt 2>&1; then \
+	  spoiled=$$(sed -n 's/^spoiled: //p' $(MSU_CASES)/$$name.log | head -1); \
+	  if python3 $(MSU_ROOT)/checks/check_layout.py --odb $(MSU_CASES)/$$name.odb --only $$only --offenders > $(MSU_CASES)/$$name.txt 2>&1; then \
 	    echo "FAIL  $$name: check $$only passed a spoiled layout"; exit 1; \
+	  elif [ -n "$$spoiled" ] && ! grep -qF "offender $$spoiled" $(MSU_CASES)/$$name.txt; then \
+	    echo "FAIL  $$name: check $$only did not name the spoiled $$spoiled"; exit 1; \
+	  elif [ -n "$$spoiled" ]; then \
+	    echo "ok    $$name: $$(grep -m1 -F "offender $$spoiled" $(MSU_CASES)/$$name.txt)"; \
 	  elif grep -q '^FAIL  ' $(MSU_CASES)/$$name.txt; then \
 	    echo "ok    $$name: $$(grep -m1 '^FAIL  ' $(MSU_CASES)/$$name.txt)"; \
 	  else \

@@ -298,3 +298,29 @@ Main figures (``runs/signoff.csv`` and the run's report):
   estimate.
 - 56,398 placed cells, 442,445 um of wire, 0 router violations, 0 DRC
   violations in the deck's 44 of 216 windows, LVS clean.
+
+Own checks of the same ``make signoff``:
+
+- ``checks/check_floorplan.py``: every item passes; its two cases (turned
+  macro, moved outline) fail it as they should.
+- ``make layout-checks``: SLVT 9.7%, ``core_clk`` skew 55.5 ps, no wire on
+  a reserved track, padding held on every cell with six or more signal
+  pins; the two clock-layer items fail (225 leaf shapes on M6 and M7, 169
+  trunk nets with long jogs), as listed.
+- ``make layout-check-cases``: each of the six spoiled copies fails its
+  check. On this database the two clock-layer cases prove little, because
+  the items fail already; the trunk case even lowered the count of long jogs
+  from 169 to 168, since it rewrote the wiring of the root net. The case
+  runner now wants the spoiled net among the check's offenders
+  (``check_layout.py --offenders``). Run again on this database after that
+  change, all six cases pass, the trunk case with
+  ``offender clknet_0_core_clk M4 10.02 um``; the same test asked for
+  ``clknet_0_core_clk M3`` fails, as it should.
+- ``make scan-shift``: 9 of 9 chains shift (877, 878 and 207 flops).
+- ``make xprop``: 9 passed, 0 failed.
+- ``make handoff`` and ``make handoff-check``: 12 of 12 items, read-back
+  slack +40.3 / +32.4 ps at SS and +1.8 ps at FF, equal to sign-off's; the
+  moved-pin, lost-label and stray-constraint cases each fail it.
+
+The target ended with ``make: *** [Makefile:75: signoff] Error 1`` because
+the layout checks fail on the clock layers.

@@ -26,6 +26,7 @@ foreach net [$block getNets] {
   $encoder addPoint [expr {round($x) + 5000}] $track
   $encoder end
   puts "rewired [$net getName]"
+  puts "spoiled: [$net getName] M6"
   break
 }
 write_db $::env(BAD_ODB)

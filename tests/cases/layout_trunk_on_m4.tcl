@@ -15,4 +15,5 @@ $encoder newPath $layer ROUTED
 $encoder addPoint [expr {round($x)}] [expr {round($y)}]
 $encoder addPoint [expr {round($x) + 10000}] [expr {round($y)}]
 $encoder end
+puts "spoiled: clknet_0_core_clk M4"
 write_db $::env(BAD_ODB)
