@@ -15,7 +15,8 @@ The last column names the test or run that covers each row and its result.
 Bench runs are those of ``design.json`` on the RTL at commit 22a2cc2, all
 passing under ``signoff`` (lock, design, bench, coverage, mutants). Murphi
 runs are those of ``make model`` (doc/models.rst). The sign-off run also
-passes the bench on the synthesized and final netlists (gatesim, run eco-2).
+passes the bench on the synthesized and final netlists (gatesim, runs eco-2
+and route-3).
 
 Design review record
 ====================
@@ -120,7 +121,7 @@ Design review record
      - Our own models with overwrite and mask. The kit's Verilog is never
        compiled, and read data of a disabled cycle is never used.
      - run ``training`` on RTL and, under gatesim, on the synthesized and
-       final netlists (pass, eco-2)
+       final netlists (pass, eco-2 and route-3)
    * - 11
      - 6,000 scan flops take 2,190 um2 and the smallest allowed cells about
        0.09 um2, so the cells are near 6,000 um2 rather than 4,000, and the

@@ -401,18 +401,19 @@ the block's pins the other 13 mV.
      - not in this block
    * - block grid, M9 pins to the worst cell or macro pin
      - 8
-     - 8.2 VDD, 6.0 VSS
+     - 6.26 VDD, 6.55 VSS
    * - total per rail
      - 21
      -
 
-The measured drop is from the sign-off run eco-2 on the routed block, with
-the macros' typical-only views, so it is an estimate. The worst VDD node is
-the clock buffer of a register file at the north edge, 0.2 mV over the
-block's share, while the whole drop stays at 1.18% of the 3%. Run pdn-1 had
+The measured drop is from the sign-off of run route-3 on the routed block,
+with the macros' typical-only views, so it is an estimate. The worst nodes
+are the clock buffers of two macros at the north edge, and both rails stay
+inside the block's share (0.89% and 0.94% of the supply). Run eco-2 had read
+8.2 mV on VDD at the same place, 0.2 mV over the share, and run pdn-1 had
 estimated 7.5 mV on the eco-1 routing. The macros draw
-8 x 3.49 + 4 x 4.94 = 47.7 mW of the 67.9 mW that run eco-2 reported for the
-workload.
+8 x 3.49 + 4 x 4.94 = 47.7 mW of the 75.2 mW that run route-3 reported for
+the workload.
 
 Manufacturability rules
 =======================
