@@ -8,13 +8,13 @@ below was shown with a concrete case and checked against the plan. Rows 1 to
 13 are the findings of the design review record, under the same numbers, and
 were fixed in the plan before design work started. Rows S1 to S5 are the
 cases of a second review of the plan, all of which held. Their fixes are
-settled in ``doc/interface.rst``. The fixes of both reviews are carried into
-``doc/interface.rst`` and ``doc/plan.rst``.
+settled in the Brayer-MSU interface. The fixes of both reviews are carried
+into the Brayer-MSU interface and the Brayer-MSU design plan.
 
 The last column names the test or run that covers each row and its result.
 Bench runs are those of ``design.json`` on the RTL at commit 22a2cc2, all
 passing under ``signoff`` (lock, design, bench, coverage, mutants). Murphi
-runs are those of ``make model`` (doc/models.rst). The sign-off run also
+runs are those of ``make model`` (Protocol models). The sign-off run also
 passes the bench on the synthesized and final netlists (gatesim, runs eco-2
 and route-3).
 

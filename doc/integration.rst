@@ -12,8 +12,8 @@ eight ``fakeram7_256x32`` and four ``fakeregfile_32x46``.
 
 These notes are for the core team that places the block, routes over it,
 times it and feeds its supply. The behaviour at the ports is in the interface
-specification (doc/interface.rst), and the floorplan, grid and budgets are in
-the design plan (doc/plan.rst).
+specification (Brayer-MSU interface), and the floorplan, grid and budgets
+are in the Brayer-MSU design plan.
 
 Views
 =====
@@ -389,7 +389,7 @@ reset while the other runs, and the interface specification requires no order
 between the two. ``core_rst_n`` must be asserted together with the reset of
 the clusters, so that no cluster holds micro-ops or owes credits across a
 core reset. The details are in the interface specification
-(doc/interface.rst, Resets).
+(Brayer-MSU interface, Resets).
 
 .. list-table::
    :header-rows: 1
@@ -419,19 +419,19 @@ core reset. The details are in the interface specification
        reset edge on. A frame presented at the first edge at which the
        reset is sampled high is taken. The core ports are unaffected.
 
-The environment must also meet the following (doc/interface.rst,
+The environment must also meet the following (Brayer-MSU interface,
 Obligations of the environment).
 
 - Each cluster returns one credit for every micro-op that the block sent to
   it, discarded and flushed ones included. ``credit_return[3k+2:3k]``
   carries 0 to 7 credits of cluster k a cycle, and any excess over seven is
-  carried into later cycles (doc/interface.rst, Formats, Credit return).
+  carried into later cycles (Brayer-MSU interface, Formats, Credit return).
 - The block has no flush input, so groups in its pipeline at a squash still
   leave east. The receivers discard the micro-ops of groups dispatched before
   the squash.
 - The ROB ignores a ``squash_tag`` outside its current head-to-tail range,
   because a later request may name a micro-op that an earlier one has
-  already squashed (doc/interface.rst, Training, Squash merge).
+  already squashed (Brayer-MSU interface, Training, Squash merge).
 - The request for a report taken at edge r is on ``squash_valid`` in the
   cycle after edge r+1. The ROB does not retire a reported load until the
   request that covers it has been taken.
@@ -441,12 +441,12 @@ Obligations of the environment).
   and ``rob_tag`` as dispatched.
 - The predicted store tag is a hint. The receivers use it only to schedule
   and forward speculatively, and verify the forwarded values
-  (doc/interface.rst, Result stage, Forward hint).
+  (Brayer-MSU interface, Result stage, Forward hint).
 - Each unit on the ring decrements ``hop`` once, modulo 128, whether it
   answered the frame or not, and an answered frame leaves with ``hop`` 127.
   A chain holds at most 96 units. The ring controller addresses unit k,
   counted from 0 at its output, with ``hop`` k, and from a chain of N units
-  the frame comes back with ``hop`` (k - N) mod 128 (doc/interface.rst,
+  the frame comes back with ``hop`` (k - N) mod 128 (Brayer-MSU interface,
   Register ring, Frame handling).
 - ``scan_en`` is 0 in functional operation.
 
@@ -515,7 +515,7 @@ tracks.
 Static IR drop must stay under 3% per rail at the typical corner, which is
 21 mV of the 0.7 V supply. Because the drops of the block grid and the
 chip grid add, the block takes 8 mV of the budget and leaves 13 mV to the
-grid of the chip from its bumps to the M9 pins of the block (doc/plan.rst, Power
+grid of the chip from its bumps to the M9 pins of the block (Brayer-MSU design plan, Power
 grid). Sign-off measures the drop of the block with the supply fed at its M9
 pins.
 
@@ -554,7 +554,8 @@ an estimate.
 Known limits and open items
 ===========================
 
-The block signs off (``SIGNOFF PASS``, run route-3). The items below remain,
+The block is not signed off. ``signoff`` passes (``SIGNOFF PASS``, run
+route-3), but the project's clock-layer check fails. The items below remain,
 and every open one stands in ``signoff/pending``.
 
 - The project's clock-layer check fails: 225 leaf clock shapes lie on M6 and

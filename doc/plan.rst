@@ -12,7 +12,7 @@ cluster for every micro-op under a credit guard and sends the group out of
 the east edge five cycles later. Reports from the eight load-store slices
 arrive on the north edge and train the tables. The register ring enters and
 leaves on the south edge. What is seen at the ports and ring registers is
-specified in ``doc/interface.rst``, and this plan does not repeat it.
+specified in the Brayer-MSU interface, and this plan does not repeat it.
 
 The block holds about 48,000 standard cells and twelve macros, eight
 ``fakeram7_256x32`` and four ``fakeregfile_32x46``. It is configured for
@@ -619,7 +619,7 @@ it first.
 Verification
 ============
 
-The specification (``doc/interface.rst``) and the reference model come
+The specification (Brayer-MSU interface) and the reference model come
 before the RTL. The reference model (``model/msu_model.sv``) is a
 cycle-based SystemVerilog model of the specification that the testbench runs
 beside the design, and it gives the expected outputs and the workload
@@ -673,7 +673,7 @@ requests collide, and checks ownership, data, order and deadlock.
   the credit counts with the guard and input gate.
 
 What they find and what their writer had to decide goes into
-``doc/interface.rst``, and each counterexample becomes a testbench case. A
+the Brayer-MSU interface, and each counterexample becomes a testbench case. A
 model that runs past five minutes is cut down, and its notes say what it
 leaves out.
 

@@ -19,8 +19,9 @@ the north-east.*
 
 ## Status
 
-`signoff` gives SIGNOFF PASS at `brayer_msu` on run route-3 (28 checks pass,
-lock included). This came from `make signoff` in a clean checkout of commit
+Not signed off: `signoff` gives SIGNOFF PASS at `brayer_msu` on run route-3
+(28 checks pass, lock included), but one of the project's own checks, the
+clock layers, fails and stays listed after three attempts. This came from `make signoff` in a clean checkout of commit
 daaa689, with the route-3 `build/` kept: the stage keys found synthesis to the
 final report unchanged and reran only the ECO stage. The route-3 build had
 run from empty through those stages in the same folder (commits 225ec6e and
@@ -96,7 +97,7 @@ LEF, Liberty, netlist, SPEF, SDC and pin order in `build/handoff`),
 `make handoff-check` (the views read back and held to one another), and the
 flow stages in `flow/flow.mk` (`synth`, `floorplan`, `place`, `cts`, `grt`,
 `route`, `final`, `eco`). A stage reruns only when the content of its inputs
-changes ([doc/plan.rst](doc/plan.rst), Flow stages). `make signoff` rebuilds
+changes (Brayer-MSU design plan, Flow stages). `make signoff` rebuilds
 everything from a clean checkout to GDS, the timing ECO included, and runs
 `signoff` (with `--record`, into `runs/signoff.csv`) and the project's own
 checks. From an empty `build/` it took about 7.5 hours in route-3, most of
