@@ -78,10 +78,23 @@ The second attempt started at 22:07::
      - route-4 violations, time
    * - 0
      - 24,367, 58 min
-     - 16,928, about 26 min
+     - 16,928, 15 min
    * - 1
      - 4,673, 79 min
-     - 2,696, about 18 min
+     - 2,696, 21 min
    * - 2
      - 3,912, 70 min
-     - 1,949
+     - 1,949, 13 min
+   * - 3
+     - 277, 48 min
+     - 34, 7 min
+   * - 4 to 7
+     - 33, 15, 14, 14, then 0 in pass 8
+     - 9, 8, 8, then 0 in pass 7
+
+The detailed router ended with no violation after 8 passes in 1 h 8 min
+(route-3: 5 h 44 min, route-2: 3 h 10 min), at a peak of 24.8 GB (route-3:
+33.2 GB). The route stage, both global-route passes included, took 1 h 16 min.
+Clearing the rule on the leaf nets is the only change to the routing between
+route-3 and route-4, apart from the slew repair and the small differences in
+the netlist that follow from it.
