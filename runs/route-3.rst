@@ -324,3 +324,17 @@ Own checks of the same ``make signoff``:
 
 The target ended with ``make: *** [Makefile:75: signoff] Error 1`` because
 the layout checks fail on the clock layers.
+
+Release bars, tried on this build
+---------------------------------
+
+To learn what the release bars add before the release run, we ran
+``signoff run --release`` on the route-3 build (clone of daaa689, ``--out``
+of its own, three cores, 53 minutes)::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS brayer_msu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compares the figures with ``runs/signoff.csv`` as the
+sign-off of route-3 wrote it. This trial is not the release: the release
+comes from a ``make signoff`` that starts from an empty ``build/``.
