@@ -98,3 +98,95 @@ The detailed router ended with no violation after 8 passes in 1 h 8 min
 Clearing the rule on the leaf nets is the only change to the routing between
 route-3 and route-4, apart from the slew repair and the small differences in
 the netlist that follow from it.
+
+Final report, ECO and sign-off
+------------------------------
+
+::
+
+    6_final: slow setup wns 28.2  hold wns 29.0 | fast hold wns 0.3 (ps), 57,264 cells, SLVT 9.5%
+    [INFO FLW-0993] ECO hold pass 1: 35 cells to a slower flavour, worst hold slack 3.6 ps
+    [INFO FLW-0998] ECO slew: place6375 BUFx10_ASAP7_75t_L to BUFx10_ASAP7_75t_SL
+    [INFO FLW-0999] ECO: 16 pins over 300 ps, 1 drivers moved to a faster flavour for slew
+
+Setup lost 22.3 ps from global route to the extracted layout (route-3: 10.3
+ps). The ``signoff`` run (``-j 6``, 24 minutes)::
+
+    SIGNOFF PASS brayer_msu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - route-3
+     - route-4
+   * - setup at SS (func)
+     - +40.3 ps
+     - +28.2 ps
+   * - hold at SS / FF
+     - +32.4 / +1.8 ps
+     - +29.0 / +6.2 ps
+   * - ``core_clk`` mean insertion at SS
+     - 322 ps
+     - 356 ps
+   * - clock skew figure of ``signoff``
+     - 55.1 ps
+     - 77.5 ps
+   * - port-register skew at SS (limit 62.5 ps)
+     - 30.5 ps
+     - 38.9 ps
+   * - clock slew at TT (limit 60 ps)
+     - 30.2 ps
+     - 36.8 ps
+   * - worst signal slew at SS (limit 320 ps)
+     - 314 ps
+     - 296 ps
+   * - IR drop VDD / VSS
+     - 0.89% / 0.94%
+     - 1.04% / 1.02%
+   * - power on the workload at TT
+     - 75.2 mW
+     - 75.9 mW
+   * - placed cells
+     - 56,398
+     - 57,452
+
+Timing through the macros, IR drop and power are estimates (typical-only
+macro views).
+
+Own checks
+----------
+
+``make layout-checks`` on the ECO database::
+
+    ok    SLVT cells 5430 of 57264 (9.5%), at most 25%
+    ok    no signal or clock wire on a reserved M6/M7 track (0 shapes: [])
+    FAIL  leaf clock wire only on M1 to M5 (18 shapes above: ['u_training.u_update_queue.g_entry\\[5\\].u_clock_gate.gated_clk_clone_622 M6', ...])
+    FAIL  trunk clock wire on M6 and M7, lower layers only in jogs up to 1.0 um (1672.9 um in jogs; 226 longer: [...])
+    ok    one site of padding held on both sides (0 without: [])
+          register clock pins 7030: 346.8 to 437.4 ps
+          macro clock pins 16: 362.5 to 391.0 ps
+    FAIL  core_clk skew 90.6 ps, under 80 ps
+
+The leaf shapes on M6 and M7 fell from 225 to 18, the best figure of the
+four attempts. The trunk has more long jogs (226, route-3 169), and the
+skew target is missed: 90.6 ps against 80 ps (route-3: 55.5 ps).
+
+A timer session on the ECO database (slow corner, the flow's SPEF) lists 103
+register clock pins over 420 ps, all in ``u_result`` (``steer_uop[558]`` and
+up, ``fields_q``) and ``u_stage4``. The clock path of
+``u_stage4.data_out[507]``::
+
+     4_5__f:  27.89  178.26 ^ clkbuf_4_5__f_core_clk/Y (BUFx12_ASAP7_75t_L)
+     fanout 1  26.14  204.40 ^ clkbuf_balance_6_0/Y (BUFx4_ASAP7_75t_L)
+     52 loads, 122.19 fF, slew 146.46 ps
+               56.03  260.43 ^ clkbuf_balance_6_1/Y (BUFx12_ASAP7_75t_L)
+     10 loads  176.32  436.75 ^ u_stage4.u_gate.u_cell/GCLK (ICGx5_ASAP7_75t_R)
+
+One balance buffer drives 52 clock gates (those of ``u_stage4`` and the
+east-gate clones of ``u_result``), and its 146 ps slew makes the gate take
+176 ps. Its launching register in ``u_stage3`` is clocked at 313 ps, so the
+hold path between the two stages carries eight hold buffers. The fix
+belongs in the tree stage (at most 16 gates, or a load limit, on a balance
+buffer) and was not made in this session; the item stands in
+``signoff/pending``.
