@@ -175,13 +175,14 @@ skew target is missed: 90.6 ps against 80 ps (route-3: 55.5 ps).
 A timer session on the ECO database (slow corner, the flow's SPEF) lists 103
 register clock pins over 420 ps, all in ``u_result`` (``steer_uop[558]`` and
 up, ``fields_q``) and ``u_stage4``. The clock path of
-``u_stage4.data_out[507]``::
+``u_stage4.data_out[507]`` (capture side of its hold check)::
 
-     4_5__f:  27.89  178.26 ^ clkbuf_4_5__f_core_clk/Y (BUFx12_ASAP7_75t_L)
-     fanout 1  26.14  204.40 ^ clkbuf_balance_6_0/Y (BUFx4_ASAP7_75t_L)
-     52 loads, 122.19 fF, slew 146.46 ps
-               56.03  260.43 ^ clkbuf_balance_6_1/Y (BUFx12_ASAP7_75t_L)
-     10 loads  176.32  436.75 ^ u_stage4.u_gate.u_cell/GCLK (ICGx5_ASAP7_75t_R)
+    Fanout     Cap    Slew   Delay    Time   Description
+         1    0.54    9.93   27.89  178.26 ^ clkbuf_4_5__f_core_clk/Y (BUFx12_ASAP7_75t_L)
+         1    1.17   12.66   26.14  204.40 ^ clkbuf_balance_6_0/Y (BUFx4_ASAP7_75t_L)
+        52  122.19  146.46   56.03  260.43 ^ clkbuf_balance_6_1/Y (BUFx12_ASAP7_75t_L)
+        10    6.56   36.55  176.32  436.75 ^ u_stage4.u_gate.u_cell/GCLK (ICGx5_ASAP7_75t_R)
+                     36.60    0.67  437.43 ^ u_stage4.data_out[507]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
 
 One balance buffer drives 52 clock gates (those of ``u_stage4`` and the
 east-gate clones of ``u_result``), and its 146 ps slew makes the gate take
