@@ -165,3 +165,16 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 0 router violations after 9 passes; drc and lvs pass
      - 7,749 cell area, 56,210 cells
      - `route-3 <route-3.rst>`_
+   * - route-4
+     - 22a2cc2 (flow c6f5a18, then d152725 from the route stage)
+     - ``make signoff`` from an empty build: the route stage first stopped on
+       6 leaf guides on M6/M7 (now a warning); detailed route 1 h 8 min;
+       SIGNOFF PASS; own checks fail on clock layers (listed) and skew
+       (90.6 ps)
+     - +28.2
+     - 0
+     - +29.0 (SS), +6.2 (FF) after the ECO
+     - 0 at global route
+     - 0 router violations after 8 passes; drc and lvs pass
+     - 7,853 cell area, 57,452 placed cells
+     - `route-4 <route-4.rst>`_

@@ -19,58 +19,58 @@ the north-east.*
 
 ## Status
 
-Not signed off: `signoff` gives SIGNOFF PASS at `brayer_msu` on run route-3
-(28 checks pass, lock included), but one of the project's own checks, the
-clock layers, fails and stays listed after three attempts. This came from `make signoff` in a clean checkout of commit
-daaa689, with the route-3 `build/` kept: the stage keys found synthesis to the
-final report unchanged and reran only the ECO stage. The route-3 build had
-run from empty through those stages in the same folder (commits 225ec6e and
-aafa177), and the ECO at daaa689 now repairs hold and slew on the routed
-database ([runs/route-3.rst](runs/route-3.rst)). RTL freeze is on the RTL of
-commit 22a2cc2, and the outline is fixed (core 116.802 x 175.230 um, die
-118.962 x 177.390 um).
+Not signed off. `signoff` gives SIGNOFF PASS at `brayer_msu` (lock
+included) on two runs, but the project's own checks still fail on the clock
+layers, and on route-4 also on the skew.
 
-Open:
+- **route-4** is the first `make signoff` from an empty `build/` to pass
+  `signoff` (figures from commit d152725). With the leaf clock nets freed of
+  the tree's double-spacing rule, detailed routing took 1 h 8 min instead of
+  5 h 44 min, and the whole run with its sign-off and own checks took about
+  four hours. Its `core_clk` skew is 90.6 ps against 80 ps, because one
+  balance buffer drives 52 clock gates at 146 ps slew
+  ([runs/route-4.rst](runs/route-4.rst)).
+- **route-3** passes `signoff` and every own check but the clock layers. Its
+  sign-off came from `make signoff` in a clean checkout of commit daaa689
+  with the route-3 `build/` kept, so that only the ECO stage reran
+  ([runs/route-3.rst](runs/route-3.rst)). The hand-off views come from it.
+- Open items, each in [signoff/pending](signoff/pending): the clock layers,
+  listed after three attempts (best: 18 leaf shapes on M6 and M7 in route-4,
+  42 trunk nets with long jogs in route-2), and the route-4 skew.
+- No release yet. `signoff run --release` passed on the route-3 build as a
+  trial; release 1.0 waits for a run from an empty build that meets the skew.
 
-- The project's clock-layer check fails: 225 leaf clock shapes on M6 and M7
-  and 169 trunk nets with lower-layer jogs over 1 um (route-3). It is listed in
-  [signoff/pending](signoff/pending) after three attempts.
-- Route time: the detailed route of route-3 took 5 h 44 min, so the closure
-  run with its sign-off takes about 7.5 hours, not five. Run route-4, from an
-  empty build with the leaf clock nets freed of the tree's double-spacing rule
-  and a 20% slew margin in repair, was in detailed routing when these figures
-  were written (commit d152725).
-- No release yet: the hand-off views of route-3 are built and read back
-  (`make handoff`, `make handoff-check`), and release 1.0 waits for a sign-off
-  from an empty build.
+RTL freeze is on the RTL of commit 22a2cc2, and the outline is fixed (core
+116.802 x 175.230 um, die 118.962 x 177.390 um).
 
-| target (from the specification) | measured | run |
+| target (from the specification) | route-3 | route-4 |
 |---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, extracted | +40.3 ps in func, before and after the ECO | route-3 (signoff) |
-| hold at SS and at FF | +32.4 ps at SS, +1.8 ps at FF after the ECO (-3.6 ps before it) | route-3 (signoff) |
-| latency west input register to east output register, at most 6 cycles | 5 cycles, asserted on every group | bench |
-| one group a cycle, less two input cycles per training update | 2,400 cycles, 2,042 groups, 179 updates: input slack 0 (goal at least 0) | bench workload |
-| about 48,000 cells, 64 to 128 last-store entries | 48,707 synthesized cells at `LFST_ENTRIES` 112; 56,398 placed after the tree, repair and ECO | route-3 (signoff) |
-| outline 1.5 times as tall as wide at 48% | core 116.802 x 175.230 um at 48.0%, fixed at freeze; die area 21,103 um2 | route-3 (signoff goals) |
-| skew within core_clk under 80 ps | 55.1 ps (signoff), 55.5 ps (own check) | route-3 |
-| clock slew at the registers, at most 60 ps (sign-off) | 30.2 ps at TT | route-3 (signoff) |
-| SLVT at most 25% of cells | 9.7% | route-3 (own check) |
-| static IR drop under 3% per rail | 0.89% (VDD, 6.26 mV) and 0.94% (VSS, 6.55 mV), estimate | route-3 (signoff) |
-| no block wire on reserved tracks | no signal or clock shape on a reserved M6 or M7 track | route-3 (own check) |
-| clock trunk on M6 and M7, leaves on M2 to M5 | 225 leaf shapes on M6 and M7 and 169 trunk nets with lower-layer jogs over 1 um (route-3); best trunk figure 42 (route-2) | route-3 (own check), open after three attempts |
-| placement padding through routing | one site on both sides of every cell with six or more signal pins | route-3 (own check) |
-| a buffer at every switching port | every port, `scan_in` and `scan_out` included | route-3 (signoff) |
-| DRC and LVS | router: 0 violations; drc (44 of 216 windows, stock rules aside) and lvs pass | route-3 (signoff) |
-| testbench coverage and mutants | coverage 100% lines and branches; mutants 96.7%, one survivor (clear timer, `remaining != 0` stuck at 1), which the timer's unit bench catches (`make timer-mutant-case`) | route-3 (signoff) |
-| bench on gates, equivalence, crossings, netlist structure | pass on the synthesized and final netlists | route-3 (signoff) |
-| scan shift through every chain, four-state reset check | 9 of 9 chains; no unknown control output after reset | route-3 (own checks) |
-| hand-off views read back | 12 of 12 items; read-back slack equals sign-off's | route-3 (`make handoff-check`) |
-| power | 75.2 mW on the workload at TT, estimate | route-3 (signoff) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, extracted | +40.3 ps | +28.2 ps |
+| hold at SS and at FF, after the ECO | +32.4 ps, +1.8 ps | +29.0 ps, +6.2 ps |
+| latency west input register to east output register, at most 6 cycles | 5 cycles, asserted on every group (bench) | same RTL |
+| one group a cycle, less two input cycles per training update | 2,400 cycles, 2,042 groups, 179 updates: input slack 0 (bench workload) | same RTL |
+| about 48,000 cells, 64 to 128 last-store entries | 48,707 synthesized at `LFST_ENTRIES` 112; 56,398 placed | 57,452 placed |
+| outline 1.5 times as tall as wide at 48% | core 116.802 x 175.230 um at 48.0%; die 21,103 um2 | same |
+| skew within core_clk under 80 ps (own check) | 55.5 ps | 90.6 ps, open |
+| clock slew at the registers, at most 60 ps | 30.2 ps at TT | 36.8 ps at TT |
+| SLVT at most 25% of cells | 9.7% | 9.5% |
+| static IR drop under 3% per rail, estimate | 0.89% VDD, 0.94% VSS | 1.04% VDD, 1.02% VSS |
+| no block wire on reserved tracks | none | none |
+| clock trunk on M6 and M7, leaves on M2 to M5 (own check) | 225 leaf shapes above M5, 169 trunk nets with long jogs | 18 and 226, open after three attempts |
+| placement padding through routing | held | held |
+| a buffer at every switching port | every port | every port |
+| DRC and LVS | router 0; drc (44 of 216 windows, stock rules aside) and lvs pass | same |
+| testbench coverage and mutants | 100% lines and branches; mutants 96.7%, one survivor (clear timer, `remaining != 0` stuck at 1), which the timer's unit bench catches | same |
+| bench on gates, equivalence, crossings, netlist structure | pass | pass |
+| scan shift through every chain, four-state reset check | 9 of 9 chains; no unknown control output | see route-4 record |
+| hand-off views read back | 12 of 12 items | see route-4 record |
+| power on the workload at TT, estimate | 75.2 mW | 75.9 mW |
+| `make signoff` time from an empty build | about 7.5 h (route 5 h 44 min) | about 4 h (route 1 h 8 min) |
 
 Figures that rest on the typical-only SRAM and register-file views, timing
 through the macros, power and IR drop among them, are estimates. Every run is
 recorded in [runs/runs.rst](runs/runs.rst), and `runs/signoff.csv` holds the
-figures of the route-3 sign-off. A CI rehearsal of `.ci/run` at commit df52444
+figures of the route-4 sign-off. A CI rehearsal of `.ci/run` at commit df52444
 in a fresh clone with an empty HOME passed in about 34 minutes.
 
 ## Tools
@@ -100,8 +100,8 @@ flow stages in `flow/flow.mk` (`synth`, `floorplan`, `place`, `cts`, `grt`,
 changes (Brayer-MSU design plan, Flow stages). `make signoff` rebuilds
 everything from a clean checkout to GDS, the timing ECO included, and runs
 `signoff` (with `--record`, into `runs/signoff.csv`) and the project's own
-checks. From an empty `build/` it took about 7.5 hours in route-3, most of
-it in detailed routing, and it runs outside CI.
+checks. From an empty `build/` it took about four hours in route-4 (route-3:
+7.5 hours, most of it in detailed routing), and it runs outside CI.
 
 `build/` holds every result and is never committed.
 
