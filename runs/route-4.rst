@@ -191,3 +191,10 @@ hold path between the two stages carries eight hold buffers. The fix
 belongs in the tree stage (at most 16 gates, or a load limit, on a balance
 buffer) and was not made in this session; the item stands in
 ``signoff/pending``.
+
+.. image:: route-4.png
+   :width: 300
+
+The final database of route-4, drawn for reading by
+``flow/layout_picture.py --reading``: macros in grey, M6 and M7 wiring in
+blue, the clock trunk in red.
