@@ -187,10 +187,22 @@ up, ``fields_q``) and ``u_stage4``. The clock path of
 One balance buffer drives 52 clock gates (those of ``u_stage4`` and the
 east-gate clones of ``u_result``), and its 146 ps slew makes the gate take
 176 ps. Its launching register in ``u_stage3`` is clocked at 313 ps, so the
-hold path between the two stages carries eight hold buffers. The fix
-belongs in the tree stage (at most 16 gates, or a load limit, on a balance
-buffer) and was not made in this session; the item stands in
-``signoff/pending``.
+hold path between the two stages carries eight hold buffers.
+
+The same path in route-3::
+
+        48   76.09   94.98   54.93  225.59 ^ clkbuf_balance_3_0/Y (BUFx12_ASAP7_75t_L)
+         1    2.09   16.47   63.50  289.08 ^ clkbuf_balance_1214_0/Y (BUFx12_ASAP7_75t_L)
+        10    6.01   26.71   39.49  328.58 ^ u_stage4.u_gate.u_cell/GCLK (ICGx5_ASAP7_75t_R)
+
+There the gate had a balance buffer of its own ahead of its clock pin, and
+the shared net carried 76 fF. Neither shared net has the double-spacing rule
+(``clknet_4_5__leaf_core_clk`` in both runs), so clearing the rule on the
+leaf nets is not the direct cause; the balance step decided differently on
+the two placements, and it sizes its buffers on the placement estimate
+(clock wires as M5) while these nets route on M2 and M3. The fix belongs in
+the tree stage, for example a load limit on each balance buffer, and was not
+made in this session. The item stands in ``signoff/pending``.
 
 .. image:: route-4.png
    :width: 300
