@@ -168,6 +168,13 @@ Own checks
           macro clock pins 16: 362.5 to 391.0 ps
     FAIL  core_clk skew 90.6 ps, under 80 ps
 
+The other own checks of the run pass: the floorplan check and its cases,
+the six layout cases (run with the case runner of d152725, before it looked
+for the spoiled net among the offenders), ``make scan-shift`` (9 of 9
+chains), ``make xprop`` (9 passed), and ``make handoff-check`` on the
+route-4 views (12 of 12, read-back setup +28.2 ps and hold +29.0 ps at SS and
++6.2 ps at FF, as sign-off gives them) with its spoiled cases failing.
+
 The leaf shapes on M6 and M7 fell from 225 to 18, the best figure of the
 four attempts. The trunk has more long jogs (226, route-3 169), and the
 skew target is missed: 90.6 ps against 80 ps (route-3: 55.5 ps).

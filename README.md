@@ -27,7 +27,7 @@ layers, and on route-4 also on the skew.
   `signoff` (figures from commit d152725). With the leaf clock nets freed of
   the tree's double-spacing rule, detailed routing took 1 h 8 min instead of
   5 h 44 min, and the whole run with its sign-off and own checks took about
-  four hours. Its `core_clk` skew is 90.6 ps against 80 ps, because one
+  four hours (3 h 41 min, the stopped first route attempt included). Its `core_clk` skew is 90.6 ps against 80 ps, because one
   balance buffer drives 52 clock gates at 146 ps slew
   ([runs/route-4.rst](runs/route-4.rst)).
 - **route-3** passes `signoff` and every own check but the clock layers. Its
@@ -62,8 +62,8 @@ RTL freeze is on the RTL of commit 22a2cc2, and the outline is fixed (core
 | DRC and LVS | router 0; drc (44 of 216 windows, stock rules aside) and lvs pass | same |
 | testbench coverage and mutants | 100% lines and branches; mutants 96.7%, one survivor (clear timer, `remaining != 0` stuck at 1), which the timer's unit bench catches | same |
 | bench on gates, equivalence, crossings, netlist structure | pass | pass |
-| scan shift through every chain, four-state reset check | 9 of 9 chains; no unknown control output | see route-4 record |
-| hand-off views read back | 12 of 12 items | see route-4 record |
+| scan shift through every chain, four-state reset check | 9 of 9 chains; no unknown control output | same |
+| hand-off views read back | 12 of 12 items | 12 of 12 items |
 | power on the workload at TT, estimate | 75.2 mW | 75.9 mW |
 | `make signoff` time from an empty build | about 7.5 h (route 5 h 44 min) | about 4 h (route 1 h 8 min) |
 
