@@ -143,6 +143,45 @@ proc gate_driven {net} {
   return 0
 }
 
+# GATE GROUPS
+# A net that feeds more than 16 clock gates drives one buffer for each group
+# of up to 16 gates within 20 um, placed at the group's centre. In route-4 one
+# BUFx12 fed 52 gates across the result stage; routed on M2 and M3 the net
+# carried 122 fF, and its 146 ps slew at SS made those gates 90 ps late.
+# location_groups comes from cts.tcl, which runs earlier in this session.
+set gate_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set gate_pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} { lappend gate_pins $iterm }
+  }
+  if {[llength $gate_pins] <= 16} continue
+  foreach group [location_groups $gate_pins 16 [expr {20 * [$block getDbUnitsPerMicron]}]] {
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [lrange [$iterm getAvgXY] 1 2] pin_x pin_y
+      set x [expr {$x + $pin_x / [llength $group]}]
+      set y [expr {$y + $pin_y / [llength $group]}]
+    }
+    set feed [odb::dbNet_create $block "[$net getName]_gates_$gate_buffers"]
+    $feed setSigType CLOCK
+    set buffer [odb::dbInst_create $block $drive_buffer "clkbuf_gates_$gate_buffers"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $feed
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    incr gate_buffers
+  }
+}
+utl::info FLW 972 "Clock gates: $gate_buffers buffers ahead of groups of at most 16 gates"
+
 set ::msu_balance_count 0
 set root [[$block findBTerm core_clk] getNet]
 for {set pass 1} {$pass <= 3} {incr pass} {
