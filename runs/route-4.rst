@@ -217,3 +217,13 @@ made in this session. The item stands in ``signoff/pending``.
 The final database of route-4, drawn for reading by
 ``flow/layout_picture.py --reading``: macros in grey, M6 and M7 wiring in
 blue, the clock trunk in red.
+
+Next
+----
+
+The tree stage now gives a net that feeds more than 16 clock gates one
+buffer for each group of up to 16 gates within 20 um (commit 78dbd11), ahead
+of the latency balance. Run route-5 starts from an empty build with it; it
+is judged first at the tree (the count of such buffers and the stage's
+timing) and then on the routed layout by the skew check, which can only
+estimate clock wires as M5 before detailed routing.
