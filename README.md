@@ -39,6 +39,9 @@ layers, and on route-4 also on the skew.
   42 trunk nets with long jogs in route-2), and the route-4 skew.
 - No release yet. `signoff run --release` passed on the route-3 build as a
   trial; release 1.0 waits for a run from an empty build that meets the skew.
+  Run route-5 (commit 78dbd11) gives each group of up to 16 clock gates a
+  buffer of its own and had not reached detailed routing when these figures
+  were written.
 
 RTL freeze is on the RTL of commit 22a2cc2, and the outline is fixed (core
 116.802 x 175.230 um, die 118.962 x 177.390 um).
