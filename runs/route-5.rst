@@ -1,0 +1,39 @@
+route-5: clock gates in groups of 16 (in progress)
+=================================================
+
+We started ``make signoff MSU_RUN_NAME=route-5`` in a fresh clone with an
+empty ``build/`` at commit 78dbd11. Its only change against route-4 is in the
+tree stage: a net that feeds more than 16 clock gates drives one buffer for
+each group of up to 16 gates within 20 um, ahead of the latency balance. In
+route-4 one balance buffer fed 52 gates and missed the skew target
+(runs/route-4.rst).
+
+At the tree::
+
+    FLW-0972 Clock gates: 142 buffers ahead of groups of at most 16 gates
+    FLW-0991 Clock balance pass 1: core_clk sinks 257.8 to 369.8 ps
+    FLW-0991 Clock balance pass 3: core_clk sinks 331.8 to 369.8 ps
+    4_cts: slow setup wns 50.2  hold wns 33.4 | fast hold wns 13.0 (ps), 52,466 cells
+
+.. list-table::
+   :header-rows: 1
+
+   * - at the tree
+     - route-4
+     - route-5
+   * - balance, pass 1, sink arrivals
+     - 267.8 to 406.6 ps
+     - 257.8 to 369.8 ps
+   * - balance, pass 3, sink arrivals
+     - 349.1 to 406.2 ps
+     - 331.8 to 369.8 ps
+   * - endpoints under the hold margin, hold buffers
+     - 2,231, 2,562
+     - 1,535, 127
+   * - cells
+     - 55,138
+     - 52,466
+
+The arrivals are the tree stage's placement estimate, with clock wires taken
+as M5, so they do not show the routed skew. The run was still going when this
+record was written, and the routed skew is not known yet.

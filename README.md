@@ -73,8 +73,8 @@ RTL freeze is on the RTL of commit 22a2cc2, and the outline is fixed (core
 Figures that rest on the typical-only SRAM and register-file views, timing
 through the macros, power and IR drop among them, are estimates. Every run is
 recorded in [runs/runs.rst](runs/runs.rst), and `runs/signoff.csv` holds the
-figures of the route-4 sign-off. A CI rehearsal of `.ci/run` at commit df52444
-in a fresh clone with an empty HOME passed in about 34 minutes.
+figures of the route-4 sign-off. A CI rehearsal of `.ci/run` at commit 3024f23
+in a fresh clone with an empty HOME passed in 22 minutes.
 
 ## Tools
 
