@@ -35,5 +35,15 @@ At the tree::
      - 52,466
 
 The arrivals are the tree stage's placement estimate, with clock wires taken
-as M5, so they do not show the routed skew. The run was still going when this
-record was written, and the routed skew is not known yet.
+as M5, so they do not show the routed skew.
+
+At global route::
+
+    5_1_grt: slow setup wns 50.6  hold wns 35.4 | fast hold wns 14.7 (ps), 52,694 cells
+    [INFO RSZ-0032] Inserted 174 hold buffers.
+    M2 48.6%, M3 54.2% of capacity used, no overflow
+    [WARNING FLW-0987] Clock leaves: 2 guides on M6 or M7, on 2 nets: {u_training.u_update_queue.g_entry\[7\].u_clock_gate.gated_clk_clone_636} clknet_leaf_83_core_clk_regs
+
+The run has 4,570 cells fewer than route-4 at global route. Detailed routing
+started at 01:23 and was still going when this record was written, so the
+routed skew and the sign-off of route-5 are not known yet.
