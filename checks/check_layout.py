@@ -117,7 +117,11 @@ if {$::env(CHECK_SPEF) ne ""} {
 } else {
   source $::env(CHECK_PLATFORM)/setRC.tcl
   if {[grt::have_detailed_routes]} {
+    puts "estimate extracted"
     extract_parasitics -ext_model_file $::env(CHECK_PLATFORM)/rcx_patterns.rules
+  } elseif {[grt::have_routes]} {
+    puts "estimate global_routing"
+    estimate_parasitics -global_routing
   } else {
     puts "estimate placement"
     set_wire_rc -clock -layer M5
@@ -312,6 +316,13 @@ def main():
         lines = run_openroad(SKEW_TCL, {"CHECK_ODB": args.odb, "CHECK_SPEF": spef, "CHECK_SDC": args.sdc,
                                          "CHECK_PLATFORM": PLATFORM, "CHECK_LIBS": " ".join(cell_libraries())},
                              "slow-corner timing")
+        source = "SPEF " + spef if spef else "none"
+        for line in lines:
+            if line.startswith("estimate "):
+                source = {"extracted": "extracted from the detailed routes",
+                          "global_routing": "estimated on the global routes",
+                          "placement": "estimated on the placement, clock wires as M5"}[line.split()[1]]
+        print(f"      parasitics: {source}")
         arrivals = []
         for line in lines:
             words = line.split()

@@ -166,6 +166,12 @@ MSU_CASES = $(MSU_WORK)/cases
 layout-checks:
 	python3 $(MSU_ROOT)/checks/check_layout.py --odb $(MSU_ECO_WORK)/results/6_final.odb
 
+# The skew on the global routes, to judge the tree before detailed routing.
+# The estimate reads high: route-4 gave 139.6 ps here and 90.6 ps routed.
+.PHONY: grt-skew
+grt-skew:
+	python3 $(MSU_ROOT)/checks/check_layout.py --odb $(MSU_RESULTS)/5_1_grt.odb --only skew
+
 # Each generator in tests/cases spoils a copy of the routed database for one
 # check, which must then fail. A generator that prints "spoiled: NAME LAYER"
 # must also see that object among the check's offenders, since the routed

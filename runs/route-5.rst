@@ -45,5 +45,27 @@ At global route::
     [WARNING FLW-0987] Clock leaves: 2 guides on M6 or M7, on 2 nets: {u_training.u_update_queue.g_entry\[7\].u_clock_gate.gated_clk_clone_636} clknet_leaf_83_core_clk_regs
 
 The run has 4,570 cells fewer than route-4 at global route. Detailed routing
-started at 01:23 and was still going when this record was written, so the
-routed skew and the sign-off of route-5 are not known yet.
+started at 01:23 and was cut by the end of that session. build/ kept the
+stages through global route, so ``make signoff`` in a clean clone of commit
+8f3a051 (the same flow files) reran from the route stage.
+
+Skew on the global routes
+-------------------------
+
+Until now the skew check estimated a database without detailed routes on the
+placement, with clock wires taken as M5, so it could not show route-4's miss
+before routing. It now estimates on the global routes where the database has
+them (``make grt-skew``). On the two global-route databases::
+
+    route-4 5_1_grt.odb  parasitics: estimated on the global routes
+          register clock pins 7030: 363.6 to 503.1 ps
+          latest 503.1 ps (u_stage4.data_out[507]$_DFF_P_/CLK)
+    FAIL  core_clk skew 139.6 ps, under 80 ps
+    route-5 5_1_grt.odb  parasitics: estimated on the global routes
+          register clock pins 7030: 344.7 to 396.5 ps
+          latest 396.5 ps (u_store_set_table.g_copy[2].u_sram.u_macro/clk)
+    ok    core_clk skew 51.8 ps, under 80 ps
+
+The estimate fails route-4 on the same register that was latest after
+routing (90.6 ps there), so it reads high, by 49 ps on route-4; route-5 is
+well under the target with that pessimism.
