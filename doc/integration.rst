@@ -122,7 +122,15 @@ views (``make handoff MSU_RUN_NAME=route-3-before-eco``) all 12 items pass,
 and the read-back gives setup +40.3 ps and hold +32.4 ps at SS and -3.6 ps at
 FF, as sign-off's slack check does on that database. Each read-back reports
 233 drivers without parasitics in the SPEF. The check prints this count and
-does not judge it, and the nets have not been looked at yet.
+does not judge it. In route-3's views (``report_parasitic_annotation
+-report_unannotated`` in OpenSTA on the netlist and the slow SPEF) they are
+the outputs of the 141 dummy loads that the tree builder adds
+(``clkload*``), which connect to nothing, and 92 read-data outputs of the
+register files, bits 23 to 45 of each of the four banks, whose nets have no
+load. The training sequencer (``rtl/msu_train_sequencer.sv``) reads only the
+load tag and the PC field of an in-flight entry, so the prediction fields
+that result assembly writes there are never read. Neither group has a wire
+to annotate.
 
 The views handed over now were made by ``make signoff`` of run route-3 at
 commit daaa689 (``make handoff MSU_RUN_NAME=route-3``), from the database that
@@ -570,5 +578,7 @@ and every open one stands in ``signoff/pending``.
 - The sign-off DRC deck ran on 44 of the die's 216 windows, and the open
   channels of the abstract over the reserved tracks have not been tried by a
   router at the level of the core.
-- Each SPEF read-back reports 233 drivers without parasitics; the nets have
-  not been looked at.
+- Each SPEF read-back reports 233 drivers without parasitics: 141 tree
+  dummy loads and 92 unread register-file outputs, none with a wire (see Views). Bits 23 to 45 of each in-flight entry (predicted
+  store tag and valid, store-set ID and valid, cluster, forward hint) are
+  written and never read; the RTL is left as the plan laid it out.
