@@ -578,7 +578,8 @@ and every open one stands in ``signoff/pending``.
 - The sign-off DRC deck ran on 44 of the die's 216 windows, and the open
   channels of the abstract over the reserved tracks have not been tried by a
   router at the level of the core.
-- Each SPEF read-back reports 233 drivers without parasitics: 141 tree
-  dummy loads and 92 unread register-file outputs, none with a wire (see Views). Bits 23 to 45 of each in-flight entry (predicted
-  store tag and valid, store-set ID and valid, cluster, forward hint) are
-  written and never read; the RTL is left as the plan laid it out.
+- Each SPEF read-back reports 233 drivers without parasitics: 141 tree dummy
+  loads and 92 unread register-file outputs, none with a wire (see Views).
+  Bits 23 to 45 of each in-flight entry (predicted store tag and valid,
+  store-set ID and valid, cluster, forward hint) are written and never read;
+  the RTL is left as the plan laid it out.
