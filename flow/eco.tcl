@@ -119,17 +119,16 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# THRESHOLD SWAP ON SLEW
-# The driver of each net with a pin over 300 ps of slew at either corner,
-# 20 ps inside the cells' 320 ps limit, takes the next faster flavour (RVT to
-# LVT, LVT to SLVT), registers included; the footprint stays. In route-3 one
-# register output net came out at 344 ps on the extracted layout after repair
-# had met the limit by its global-route estimate. Cells that the hold pass
-# slowed keep their flavour. The tighter limit holds in this session only.
-# This pass comes last: after a register changes flavour the timer of this
-# session reads wrong setup slack (-1,195 ps on route-3, +40.3 ps in a
-# session of its own on the written database), so the figures of the ECO
-# are those of the final report, which reads the database afresh.
+# BUFFERS AHEAD OF FAR LOADS
+# In route-5 one net (net6163: a BUFx10 in SLVT with 85 loads over 12 x
+# 27 um) reached 335 ps at its far pins at FF and 313 ps at SS, against
+# 320 ps, although its driver switched in 16 ps: 110 ps of the delay was the
+# wire's, so no faster flavour could help. A net whose worst load slew stands
+# over 300 ps at either corner and more than 150 ps above its driver's own
+# gives its loads over 200 ps to a new buffer at their centre. The new
+# buffers alone are placed (every other cell stays LOCKED), and only the nets
+# whose pins changed are routed again (global_route -start_incremental and
+# -end_incremental, then detailed_route), at the end of this stage.
 proc msu_slew_pins {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -143,9 +142,106 @@ proc msu_slew_pins {} {
   return [lsort -unique $pins]
 }
 
+proc msu_pin_slew {pin} {
+  set value [get_property $pin slew_max]
+  if {$value eq "" || $value eq "INF"} { return 0.0 }
+  return $value
+}
+
 set block [ord::get_db_block]
-set faster {_R _L _L _SL}
+set dbu [$block getDbUnitsPerMicron]
 set_max_transition 300 [current_design]
+set split_nets [dict create]
+foreach pin [msu_slew_pins] {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} continue
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $split_nets $net]} continue
+  set driver ""
+  foreach net_iterm [$net getITerms] {
+    if {[$net_iterm isOutputSignal]} { set driver $net_iterm }
+  }
+  if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
+  set driver_slew [msu_pin_slew [get_pins [$driver getName]]]
+  set far {}
+  set worst 0.0
+  foreach net_iterm [$net getITerms] {
+    if {![$net_iterm isInputSignal]} continue
+    set slew [msu_pin_slew [get_pins [$net_iterm getName]]]
+    if {$slew > $worst} { set worst $slew }
+    if {$slew > 200} { lappend far $net_iterm }
+  }
+  if {$worst - $driver_slew <= 150 || [llength $far] < 2} continue
+  dict set split_nets $net [list $driver_slew $worst $far]
+}
+
+set inserted {}
+if {[dict size $split_nets]} {
+  source $::env(MSU_FLOW_DIR)/global_route.tcl
+  global_route -start_incremental
+  remove_fillers
+  set index 0
+  dict for {net entry} $split_nets {
+    lassign $entry driver_slew worst far
+    set x 0
+    set y 0
+    set names {}
+    foreach iterm $far {
+      lassign [[$iterm getInst] getLocation] inst_x inst_y
+      set x [expr {$x + $inst_x}]
+      set y [expr {$y + $inst_y}]
+      lappend names [$iterm getName]
+    }
+    set x [expr {$x / [llength $far]}]
+    set y [expr {$y / [llength $far]}]
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins [get_pins $names] \
+      -buffer_name eco_slew_buf_$index -net_name eco_slew_net_$index
+    # The new buffer is the driver of the far loads' net; it goes to their
+    # centre, and detailed placement makes that legal.
+    set buffer ""
+    foreach net_iterm [[[lindex $far 0] getNet] getITerms] {
+      if {[$net_iterm isOutputSignal]} { set buffer [$net_iterm getInst] }
+    }
+    if {$buffer eq "" || ![string match eco_slew_buf_$index* [$buffer getName]]} {
+      utl::error FLW 984 "ECO: no buffer found ahead of the far loads of [$net getName]"
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 980 [format "ECO far loads: %s (%d loads, driver %.0f ps, worst %.0f ps) gives %d loads to %s at (%.1f %.1f)" \
+      [$net getName] $loads $driver_slew $worst [llength $far] [$buffer getName] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    lappend inserted $buffer $net
+    incr index
+  }
+  # Only the new buffers move.
+  set held_insts {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $inserted $inst] >= 0} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held_insts $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held_insts { $inst setPlacementStatus PLACED }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}
+utl::info FLW 981 "ECO: [dict size $split_nets] nets given a buffer ahead of their far loads"
+
+# THRESHOLD SWAP ON SLEW
+# The driver of each net with a pin over 300 ps of slew at either corner,
+# 20 ps inside the cells' 320 ps limit, takes the next faster flavour (RVT to
+# LVT, LVT to SLVT), registers included; the footprint stays. In route-3 one
+# register output net came out at 344 ps on the extracted layout after repair
+# had met the limit by its global-route estimate. Cells that the hold pass
+# slowed keep their flavour. The tighter limit holds in this session only.
+# This pass comes last: after a register changes flavour the timer of this
+# session reads wrong setup slack (-1,195 ps on route-3, +40.3 ps in a
+# session of its own on the written database), so the figures of the ECO
+# are those of the final report, which reads the database afresh.
+set faster {_R _L _L _SL}
 set pins [msu_slew_pins]
 set candidates [dict create]
 foreach pin $pins {
@@ -220,6 +316,31 @@ foreach net $rails {
   }
 }
 utl::info FLW 997 "ECO: $removed supply vias on the other rail removed"
+
+# ROUTING OF THE CHANGED NETS
+# The nets whose pins changed lose their wires, and the global and detailed
+# routers route them again. The detailed router still passes over the whole
+# block and may move neighbouring wires: on route-5's database, pin access
+# took 14 minutes and the first pass over 35 at four threads (a trial stopped
+# there), so this stage runs on twelve threads.
+if {[llength $inserted]} {
+  foreach {buffer net} $inserted {
+    foreach changed [list $net [[$buffer findITerm Y] getNet]] {
+      set wire [$changed getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  set violations 0
+  if {[file exists $::env(REPORTS_DIR)/6_eco_drc.rpt]} {
+    set violations [llength [regexp -all -inline {violation type} [read [open $::env(REPORTS_DIR)/6_eco_drc.rpt]]]]
+  }
+  if {$violations} {
+    utl::error FLW 982 "ECO: detailed route left $violations violations ($::env(REPORTS_DIR)/6_eco_drc.rpt)"
+  }
+  utl::info FLW 983 "ECO: [expr {[llength $inserted] / 2}] far-load buffers placed and routed, 0 route violations"
+}
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/6_eco_start.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -69,3 +69,66 @@ them (``make grt-skew``). On the two global-route databases::
 The estimate fails route-4 on the same register that was latest after
 routing (90.6 ps there), so it reads high, by 49 ps on route-4; route-5 is
 well under the target with that pessimism.
+
+Detailed route, final report and ECO
+------------------------------------
+
+``make signoff`` ran from the route stage at 01:54 in a clean clone of
+commit 8f3a051::
+
+    DRT violations by pass: 16,540, 2,559, 2,008, 46, 13, 13, 0
+    detailed route: 1 h 6 min 49 s, peak 23.4 GB
+    6_final: slow setup wns 22.1  hold wns 34.9 | fast hold wns 10.0 (ps), 52,694 cells
+    FLW-0998 ECO slew: place7642 BUFx6f_ASAP7_75t_L to BUFx6f_ASAP7_75t_SL
+    FLW-0999 ECO: 75 pins over 300 ps, 1 drivers moved to a faster flavour for slew
+
+Setup fell from +50.6 ps at global route to +22.1 ps on the extracted
+database (route-4: +28.2 ps).
+
+Sign-off: SIGNOFF FAIL on ``electrical``
+----------------------------------------
+
+``signoff run --record``: 27 checks pass, ``electrical`` fails::
+
+    slew/func/FF   26 pins over; worst place6163/A 0.335 ns (at most 0.32)
+    slew/func/SS   0 pins over; worst place6163/A 0.3127 ns (at most 0.32)
+
+Every pin over the limit is a load of one net, ``net6163``: a BUFx10 in
+SLVT (``place6164``, placed by repair at the placement stage) drives 85
+loads spread over 12 x 27 um. At FF its output switches in 16 ps, and the
+far pins see 333 ps after 110 ps of wire delay (8.5 kOhm summed over the
+net's 256 resistors, 20 fF of wire). The driver is already the fastest
+flavour, so the ECO's slew pass, which only swaps flavours, left it. The
+input pins of the loads are larger at FF, which is why FF reads worse than
+SS here.
+
+Everything else passes: setup +22.1 ps, hold +34.9 ps at SS and +10.0 ps
+at FF, signoff's clock skew 52.3 ps, clock slew 37.0 ps at TT, IR drop
+0.94% VDD and 0.83% VSS, power 68.5 mW at TT (IR and power are estimates).
+
+Own checks on route-5::
+
+    ok    SLVT cells 5437 of 52694 (10.3%), at most 25%
+    ok    no signal or clock wire on a reserved M6/M7 track
+    FAIL  leaf clock wire only on M1 to M5 (9 shapes above)
+    FAIL  trunk clock wire on M6 and M7, lower layers only in jogs up to 1.0 um (50 longer)
+    ok    one site of padding held on both sides
+    ok    core_clk skew 45.0 ps, under 80 ps
+
+The skew target is met (route-4: 90.6 ps), and the leaf shapes on M6/M7
+(9) and the trunk nets with long jogs (50) are the best or near the best of
+all runs.
+
+Fix: a buffer ahead of the far loads
+------------------------------------
+
+The ECO stage gets a pass that splits such nets (``flow/eco.tcl``, BUFFERS
+AHEAD OF FAR LOADS): a net whose worst load slew is over 300 ps at either
+corner and more than 150 ps above its driver's own gives its loads over
+200 ps to a new BUFx6f in SLVT at their centre. Every other cell stays
+LOCKED while the new buffers are legalised, and only the changed nets lose
+their wires and are routed again (incremental global route, then
+detailed_route). On route-5's ECO start database it found two nets::
+
+    FLW-0980 ECO far loads: net7641 (80 loads, driver 156 ps, worst 307 ps) gives 72 loads to eco_slew_buf_010472 at (77.7 28.0)
+    FLW-0980 ECO far loads: net6163 (85 loads, driver 59 ps, worst 335 ps) gives 56 loads to eco_slew_buf_110473 at (17.3 66.0)
