@@ -322,7 +322,7 @@ utl::info FLW 997 "ECO: $removed supply vias on the other rail removed"
 # routers route them again. The detailed router still passes over the whole
 # block and may move neighbouring wires: on route-5's database, pin access
 # took 14 minutes and the first pass over 35 at four threads (a trial stopped
-# there), so this stage runs on twelve threads.
+# there).
 if {[llength $inserted]} {
   foreach {buffer net} $inserted {
     foreach changed [list $net [[$buffer findITerm Y] getNet]] {

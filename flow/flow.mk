@@ -69,9 +69,7 @@ MSU_RUN_route = $(MSU_LATE) NUM_CORES=12 do-5_2_route
 # Fill cells, the final report with extracted parasitics, and the GDS.
 MSU_RUN_final = $(MSU_LATE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
-# When the ECO buffers far loads it runs the detailed router again over the
-# whole block, so it takes twelve threads as the route stage does.
-MSU_RUN_eco    = $(MSU_ECO) NUM_CORES=12 MSU_ECO_SETUP_MARGIN=10 MSU_ECO_HOLD_MARGIN=10 \
+MSU_RUN_eco    = $(MSU_ECO) MSU_ECO_SETUP_MARGIN=10 MSU_ECO_HOLD_MARGIN=10 \
 	RUN_SCRIPT=$(MSU_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco run
 MSU_FINISH_eco = $(MSU_ECO) do-6_report do-gds
 
