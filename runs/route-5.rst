@@ -1,5 +1,5 @@
-route-5: clock gates in groups of 16 (in progress)
-=================================================
+route-5: clock gates in groups of 16
+====================================
 
 We started ``make signoff MSU_RUN_NAME=route-5`` in a fresh clone with an
 empty ``build/`` at commit 78dbd11. Its only change against route-4 is in the
@@ -132,3 +132,21 @@ detailed_route). On route-5's ECO start database it found two nets::
 
     FLW-0980 ECO far loads: net7641 (80 loads, driver 156 ps, worst 307 ps) gives 72 loads to eco_slew_buf_010472 at (77.7 28.0)
     FLW-0980 ECO far loads: net6163 (85 loads, driver 59 ps, worst 335 ps) gives 56 loads to eco_slew_buf_110473 at (17.3 66.0)
+
+The trial on route-5's ECO start database (four threads) placed both
+buffers and routed the changed nets globally; the detailed router then
+passed over the whole block (pin access 14 minutes, the first pass at 80%
+with 79 violations after 35 minutes) and was stopped there, because it and
+the release run's detailed route together left 3 GB of memory free. So the
+pass has not yet been seen to finish on this trial; the release run, which
+carries it, is the first whole run of it.
+
+Other own checks of route-5: scan shift passes all nine chains, the
+four-state reset check passes, and the hand-off views pass all 12 read-back
+items (setup +22.1 ps and hold +34.9 ps at SS, +10.0 ps at FF, as sign-off).
+
+.. image:: route-5.png
+   :width: 300
+
+*route-5 routed, drawn for reading: macros grey, M6 and M7 blue, the clock
+trunk red.*

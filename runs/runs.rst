@@ -178,3 +178,17 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 0 router violations after 8 passes; drc and lvs pass
      - 7,853 cell area, 57,452 placed cells
      - `route-4 <route-4.rst>`_
+   * - route-5
+     - 22a2cc2 (flow 78dbd11 from empty through global route, then 8f3a051
+       from the route stage)
+     - ``make signoff``: clock gates in groups of 16 behind their own
+       buffers; detailed route 1 h 7 min; SIGNOFF FAIL on ``electrical``
+       (26 pins of one net at 335 ps at FF, fix 89f26a8); own checks pass
+       but the clock layers (listed); skew 45.0 ps
+     - +22.1
+     - 0
+     - +34.9 (SS), +10.0 (FF)
+     - 0 at global route
+     - 0 router violations after 7 passes; drc and lvs pass
+     - 7,322 cell area, 52,694 cells
+     - `route-5 <route-5.rst>`_

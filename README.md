@@ -10,65 +10,69 @@ is one flat level, `brayer_msu`, in the ASAP7 kit at 800 MHz, with twelve
 macros: eight `fakeram7_256x32` (store-set ID table and slice predictor, four
 copies each) and four `fakeregfile_32x46` (in-flight load table).
 
-<img src="runs/route-3.png" width="240" alt="brayer_msu routed">
+<img src="runs/route-5.png" width="240" alt="brayer_msu routed">
 
-*The routed block (run route-3, before its ECO, which changed no wire), drawn
+*The routed block (run route-5), drawn
 for reading: macros in grey, M6 and M7 wiring in blue, the clock trunk in red.
 SRAM pairs stand along the north and south edges, the in-flight load table in
 the north-east.*
 
 ## Status
 
-Not signed off. `signoff` gives SIGNOFF PASS at `brayer_msu` (lock
-included) on two runs, but the project's own checks still fail on the clock
-layers, and on route-4 also on the skew.
+Not signed off. `signoff` has given SIGNOFF PASS at `brayer_msu` (lock
+included) on route-3 and route-4, but no run has yet passed both `signoff`
+and every own check but the listed clock layers.
 
-- **route-4** is the first `make signoff` from an empty `build/` to pass
-  `signoff` (figures from commit d152725). With the leaf clock nets freed of
-  the tree's double-spacing rule, detailed routing took 1 h 8 min instead of
-  5 h 44 min, and the whole run with its sign-off and own checks took about
-  four hours (3 h 41 min, the stopped first route attempt included). Its `core_clk` skew is 90.6 ps against 80 ps, because one
-  balance buffer drives 52 clock gates at 146 ps slew
-  ([runs/route-4.rst](runs/route-4.rst)).
-- **route-3** passes `signoff` and every own check but the clock layers. Its
-  sign-off came from `make signoff` in a clean checkout of commit daaa689
-  with the route-3 `build/` kept, so that only the ECO stage reran
-  ([runs/route-3.rst](runs/route-3.rst)). The hand-off views come from it.
-- Open items, each in [signoff/pending](signoff/pending): the clock layers,
-  listed after three attempts (best: 18 leaf shapes on M6 and M7 in route-4,
-  42 trunk nets with long jogs in route-2), and the route-4 skew.
-- No release yet. `signoff run --release` passed on the route-3 build as a
-  trial; release 1.0 waits for a run from an empty build that meets the skew.
-  Run route-5 (commit 78dbd11) gives each group of up to 16 clock gates a
-  buffer of its own and had not reached detailed routing when these figures
-  were written.
+- **route-5** (clock gates in groups of 16 behind their own buffers) meets
+  the skew target: 45.0 ps (route-4: 90.6 ps), with 9 leaf clock shapes on
+  M6 and M7, the fewest of any run. Its sign-off failed on `electrical`
+  only: 26 load pins of one net reach 335 ps of slew at FF against 320 ps,
+  because the wire of that 85-load net, not its SLVT driver, sets the slew.
+  The ECO stage now gives such far loads a buffer of their own and routes
+  the changed nets again (commit 89f26a8); that pass has not yet run to the
+  end ([runs/route-5.rst](runs/route-5.rst)).
+- **release-1.0** is the run meant for release: `make signoff` from an empty
+  `build/` in a clean checkout, begun at commit a0d8ac8 and moved to commit
+  4dc8402 before its ECO stage (the two differ, among flow inputs, only in
+  the ECO script). Its stages through detailed routing repeat route-5's,
+  key for key. It had not finished when these figures were written.
+- **route-4** passed `signoff` from an empty build in about four hours,
+  but missed the skew (90.6 ps). **route-3** passes `signoff` and every own
+  check but the clock layers; the hand-off views now in the integration
+  notes come from it.
+- Open items in [signoff/pending](signoff/pending): the clock layers, listed
+  after three attempts (best: 9 leaf shapes on M6 and M7 in route-5, 42
+  trunk nets with long jogs in route-2).
+- No release yet.
 
 RTL freeze is on the RTL of commit 22a2cc2, and the outline is fixed (core
 116.802 x 175.230 um, die 118.962 x 177.390 um).
 
-| target (from the specification) | route-3 | route-4 |
-|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, extracted | +40.3 ps | +28.2 ps |
-| hold at SS and at FF, after the ECO | +32.4 ps, +1.8 ps | +29.0 ps, +6.2 ps |
-| latency west input register to east output register, at most 6 cycles | 5 cycles, asserted on every group (bench) | same RTL |
-| one group a cycle, less two input cycles per training update | 2,400 cycles, 2,042 groups, 179 updates: input slack 0 (bench workload) | same RTL |
-| about 48,000 cells, 64 to 128 last-store entries | 48,707 synthesized at `LFST_ENTRIES` 112; 56,398 placed | 57,452 placed |
-| outline 1.5 times as tall as wide at 48% | core 116.802 x 175.230 um at 48.0%; die 21,103 um2 | same |
-| skew within core_clk under 80 ps (own check) | 55.5 ps | 90.6 ps, open |
-| clock slew at the registers, at most 60 ps | 30.2 ps at TT | 36.8 ps at TT |
-| SLVT at most 25% of cells | 9.7% | 9.5% |
-| static IR drop under 3% per rail, estimate | 0.89% VDD, 0.94% VSS | 1.04% VDD, 1.02% VSS |
-| no block wire on reserved tracks | none | none |
-| clock trunk on M6 and M7, leaves on M2 to M5 (own check) | 225 leaf shapes above M5, 169 trunk nets with long jogs | 18 and 226, open after three attempts |
-| placement padding through routing | held | held |
-| a buffer at every switching port | every port | every port |
-| DRC and LVS | router 0; drc (44 of 216 windows, stock rules aside) and lvs pass | same |
-| testbench coverage and mutants | 100% lines and branches; mutants 96.7%, one survivor (clear timer, `remaining != 0` stuck at 1), which the timer's unit bench catches | same |
-| bench on gates, equivalence, crossings, netlist structure | pass | pass |
-| scan shift through every chain, four-state reset check | 9 of 9 chains; no unknown control output | same |
-| hand-off views read back | 12 of 12 items | 12 of 12 items |
-| power on the workload at TT, estimate | 75.2 mW | 75.9 mW |
-| `make signoff` time from an empty build | about 7.5 h (route 5 h 44 min) | about 4 h (route 1 h 8 min) |
+| target (from the specification) | route-3 | route-4 | route-5 |
+|---|---|---|---|
+| commit of the figures | daaa689 | d152725 | 8f3a051 |
+| `signoff run` verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL: `electrical`, 26 pins of one net at 335 ps at FF (at most 320) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, extracted | +40.3 ps | +28.2 ps | +22.1 ps |
+| hold at SS and at FF, after the ECO | +32.4 ps, +1.8 ps | +29.0 ps, +6.2 ps | +34.9 ps, +10.0 ps |
+| latency west input register to east output register, at most 6 cycles | 5 cycles, asserted on every group (bench) | same RTL | same RTL |
+| one group a cycle, less two input cycles per training update | 2,400 cycles, 2,042 groups, 179 updates: input slack 0 (bench workload) | same RTL | same RTL |
+| about 48,000 cells, 64 to 128 last-store entries | 48,707 synthesized at `LFST_ENTRIES` 112; 56,398 placed | 57,452 placed | 52,694 placed |
+| outline 1.5 times as tall as wide at 48% | core 116.802 x 175.230 um at 48.0%; die 21,103 um2 | same | same |
+| skew within core_clk under 80 ps (own check) | 55.5 ps | 90.6 ps, open | 45.0 ps |
+| clock slew at the registers, at most 60 ps | 30.2 ps at TT | 36.8 ps at TT | 37.0 ps at TT |
+| SLVT at most 25% of cells | 9.7% | 9.5% | 10.3% |
+| static IR drop under 3% per rail, estimate | 0.89% VDD, 0.94% VSS | 1.04% VDD, 1.02% VSS | 0.94% VDD, 0.83% VSS |
+| no block wire on reserved tracks | none | none | none |
+| clock trunk on M6 and M7, leaves on M2 to M5 (own check) | 225 leaf shapes above M5, 169 trunk nets with long jogs | 18 and 226, open after three attempts | 9 and 50, listed |
+| placement padding through routing | held | held | held |
+| a buffer at every switching port | every port | every port | every port |
+| DRC and LVS | router 0; drc (44 of 216 windows, stock rules aside) and lvs pass | same | same |
+| testbench coverage and mutants | 100% lines and branches; mutants 96.7%, one survivor (clear timer, `remaining != 0` stuck at 1), which the timer's unit bench catches | same | same |
+| bench on gates, equivalence, crossings, netlist structure | pass | pass | pass |
+| scan shift through every chain, four-state reset check | 9 of 9 chains; no unknown control output | same | 9 of 9 chains; pass |
+| hand-off views read back | 12 of 12 items | 12 of 12 items | 12 of 12 items |
+| power on the workload at TT, estimate | 75.2 mW | 75.9 mW | 68.5 mW |
+| `make signoff` time from an empty build | about 7.5 h (route 5 h 44 min) | about 4 h (route 1 h 8 min) | through global route 43 min, route 1 h 7 min |
 
 Figures that rest on the typical-only SRAM and register-file views, timing
 through the macros, power and IR drop among them, are estimates. Every run is
