@@ -138,8 +138,9 @@ buffers and routed the changed nets globally; the detailed router then
 passed over the whole block (pin access 14 minutes, the first pass at 80%
 with 79 violations after 35 minutes) and was stopped there, because it and
 the release run's detailed route together left 3 GB of memory free. So the
-pass has not yet been seen to finish on this trial; the release run, which
-carries it, is the first whole run of it.
+pass has not yet been seen to finish on this trial; the release-1.0 run,
+which carries it, is the first whole run of it (runs/release-1.0.rst: the
+slew is mended, but the router's sweep opened ``core_clk`` at its port).
 
 Other own checks of route-5: scan shift passes all nine chains, the
 four-state reset check passes, and the hand-off views pass all 12 read-back

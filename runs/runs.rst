@@ -192,3 +192,18 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 0 router violations after 7 passes; drc and lvs pass
      - 7,322 cell area, 52,694 cells
      - `route-5 <route-5.rst>`_
+   * - release-1.0
+     - 22a2cc2 (flow a0d8ac8 from empty through the final stage, then
+       4dc8402 from the ECO stage)
+     - ``make signoff`` from an empty build, candidate for release 1.0:
+       stages through detailed route equal route-5's, key for key; the ECO
+       buffers two far-load nets and mends the slew, but its detailed route
+       opens ``core_clk`` at its port; SIGNOFF FAIL on routing, lvs,
+       parasitics
+     - +31.7 (core_clk open)
+     - 0
+     - +35.8 (SS), +9.8 (FF) (core_clk open)
+     - 0 at global route
+     - 0 router violations; signoff finds 1 open (core_clk)
+     - 7,322 cell area, 52,696 cells
+     - `release-1.0 <release-1.0.rst>`_

@@ -1,0 +1,73 @@
+release-1.0: the candidate run for release 1.0
+==============================================
+
+``make signoff MSU_RUN_NAME=release-1.0 SIGNOFF_CORES=6`` in a clean clone
+with an empty ``build/``. It began at 03:06 at commit a0d8ac8. Before its ECO
+stage started, the checkout was moved (fast-forward) to commit 4dc8402,
+which differs among the flow inputs only in ``flow/eco.tcl``: the pass that
+gives far loads a buffer of their own, made after route-5 failed sign-off on
+one net's slew (runs/route-5.rst).
+
+Through detailed routing it repeats route-5 exactly. The stage keys are
+equal (place a293be9d8a24, cts 46cd0442479f, grt 623f7aa82d30, route
+4ea1ec9981e1), and so are the figures::
+
+    DRT violations by pass: 16,540, 2,559, ... 0
+    6_final: slow setup wns 22.1  hold wns 34.9 | fast hold wns 10.0 (ps), 52,694 cells
+
+The detailed route took 1 h 22 min here (route-5: 1 h 7 min), because
+route-5's final stage, sign-off and own checks ran beside it.
+
+ECO stage::
+
+    FLW-0980 ECO far loads: net7641 (80 loads, driver 156 ps, worst 307 ps) gives 72 loads to eco_slew_buf_010472 at (77.7 28.0)
+    FLW-0980 ECO far loads: net6163 (85 loads, driver 59 ps, worst 335 ps) gives 56 loads to eco_slew_buf_110473 at (17.3 66.0)
+    FLW-0981 ECO: 2 nets given a buffer ahead of their far loads
+    DRT violations by pass: 96, 39, 38, 19, 2, 0
+    FLW-0983 ECO: 2 far-load buffers placed and routed, 0 route violations
+    6_final: slow setup wns 31.7  hold wns 35.8 | fast hold wns 9.8 (ps), 52,696 cells
+
+The detailed router passed over the whole block: pin access 4 min 28 s,
+the first pass 17 min 50 s, about 50 minutes for the stage at eight
+threads.
+
+Sign-off: SIGNOFF FAIL on ``routing``, ``lvs`` and ``parasitics``
+-----------------------------------------------------------------
+
+``signoff run --record`` (commit 4dc8402): 25 checks pass; the slew of
+route-5 is mended (``electrical`` 13 of 13), but the ECO's detailed route
+opened the clock input::
+
+    FAIL  routing      fail opens: 1 of 54036 signal nets open: core_clk (port core_clk on M6 at 0.100 88.336 um does not reach clkbuf_0_core_clk/A)
+    FAIL  lvs          fail opens: 1 of 54038 nets open: core_clk (same)
+    FAIL  parasitics   1 of 53944 loaded nets have no or partial parasitics: core_clk (SS, TT, FF)
+
+``core_clk`` was not among the nets that the ECO changed, but the router
+rerouted it in its sweep: its wire went from 447 to 361 path elements
+(M6 80 to 66), and the part that joined the port on M6 at the west edge is
+gone. The router reports no violation for an open. The missing wire also
+shortens the extracted clock path: the mean arrival at the port registers
+reads 286.0 ps at SS (route-5: 321.7 ps), and the own skew check reads a
+mean of 307.1 ps (route-5: 344.6 ps). Those figures are therefore not the
+block's.
+
+Other figures of this sign-off, for the record only: setup +31.7 ps, hold
++35.8 ps at SS and +9.8 ps at FF, clock skew 52.4 ps, clock slew 37.0 ps at
+TT, IR drop 0.94% VDD and 0.83% VSS, power 68.5 mW at TT (IR and power are
+estimates).
+
+Own checks run beside the sign-off on the same database: layout checks
+pass but the two clock-layer items (9 leaf shapes, 51 trunk nets with long
+jogs; skew 48.8 ps), scan shift passes all nine chains, and the four-state
+reset check passes.
+
+Next step
+---------
+
+The ECO must not let the router touch nets that it did not change. The
+known way is to hold every other net as fixed shapes while the changed
+nets are routed (each held net made special, with its wires as special
+wires, then put back), so that the router routes only the changed nets.
+The ECO stage must also fail on any open that its routing leaves, which
+the router does not report. Until then the release stays open: no release
+is declared from this run.

@@ -27,15 +27,17 @@ and every own check but the listed clock layers.
   the skew target: 45.0 ps (route-4: 90.6 ps), with 9 leaf clock shapes on
   M6 and M7, the fewest of any run. Its sign-off failed on `electrical`
   only: 26 load pins of one net reach 335 ps of slew at FF against 320 ps,
-  because the wire of that 85-load net, not its SLVT driver, sets the slew.
-  The ECO stage now gives such far loads a buffer of their own and routes
-  the changed nets again (commit 89f26a8); that pass has not yet run to the
-  end ([runs/route-5.rst](runs/route-5.rst)).
-- **release-1.0** is the run meant for release: `make signoff` from an empty
-  `build/` in a clean checkout, begun at commit a0d8ac8 and moved to commit
-  4dc8402 before its ECO stage (the two differ, among flow inputs, only in
-  the ECO script). Its stages through detailed routing repeat route-5's,
-  key for key. It had not finished when these figures were written.
+  because the wire of that 85-load net, not its SLVT driver, sets the slew
+  ([runs/route-5.rst](runs/route-5.rst)).
+- **release-1.0**, the candidate for release, is `make signoff` from an
+  empty `build/` in a clean checkout, begun at commit a0d8ac8 and moved to
+  commit 4dc8402 before its ECO stage (the two differ, among flow inputs,
+  only in the ECO script). Through detailed routing it repeats route-5 key
+  for key. Its ECO gives the far loads of two nets a buffer of their own and
+  mends the slew, but the detailed router, which passes over the whole block,
+  opened `core_clk` at its port: SIGNOFF FAIL on `routing`, `lvs` and
+  `parasitics` ([runs/release-1.0.rst](runs/release-1.0.rst)). The ECO has
+  to hold every net that it does not change; that is not done yet.
 - **route-4** passed `signoff` from an empty build in about four hours,
   but missed the skew (90.6 ps). **route-3** passes `signoff` and every own
   check but the clock layers; the hand-off views now in the integration
@@ -43,7 +45,8 @@ and every own check but the listed clock layers.
 - Open items in [signoff/pending](signoff/pending): the clock layers, listed
   after three attempts (best: 9 leaf shapes on M6 and M7 in route-5, 42
   trunk nets with long jogs in route-2).
-- No release yet.
+- No release yet: release 1.0 waits for a run that passes `signoff` and the
+  own checks with the ECO's routing confined to the nets it changes.
 
 RTL freeze is on the RTL of commit 22a2cc2, and the outline is fixed (core
 116.802 x 175.230 um, die 118.962 x 177.390 um).
@@ -77,8 +80,8 @@ RTL freeze is on the RTL of commit 22a2cc2, and the outline is fixed (core
 Figures that rest on the typical-only SRAM and register-file views, timing
 through the macros, power and IR drop among them, are estimates. Every run is
 recorded in [runs/runs.rst](runs/runs.rst), and `runs/signoff.csv` holds the
-figures of the route-4 sign-off. A CI rehearsal of `.ci/run` at commit 3024f23
-in a fresh clone with an empty HOME passed in 22 minutes.
+figures of the route-4 sign-off. A CI rehearsal of `.ci/run` at commit 835b498
+in a fresh clone with an empty HOME passed in 25 minutes.
 
 ## Tools
 
