@@ -102,7 +102,7 @@ It runs the stage key cases, the bench, coverage and mutants on the RTL under
 `signoff`, the flow through global placement, `signoff run --early` on the
 placed database and the floorplan and scan check. Other targets: `make bench`,
 `make mutants`, `make model` (Murphi, outside CI), `make xprop` (four-state
-reset check), `make scan-shift`, `make layout-checks`, `make handoff` (GDS,
+reset check), `make scan-shift`, `make layout-checks`, `make grt-skew` (the skew estimated on the global routes, before detailed routing), `make handoff` (GDS,
 LEF, Liberty, netlist, SPEF, SDC and pin order in `build/handoff`),
 `make handoff-check` (the views read back and held to one another), and the
 flow stages in `flow/flow.mk` (`synth`, `floorplan`, `place`, `cts`, `grt`,
