@@ -45,7 +45,11 @@ opened the clock input::
 ``core_clk`` was not among the nets that the ECO changed, but the router
 rerouted it in its sweep: its wire went from 447 to 361 path elements
 (M6 80 to 66), and the part that joined the port on M6 at the west edge is
-gone. The router reports no violation for an open. The missing wire also
+gone. The router reports no violation for an open. The net's 15 route guides are
+the same before and after the ECO (the M6 guide from the port at x = 0 to
+the root buffer included), and it still carries the tree's double-spacing
+rule (CTS_NDR_0), so the guides do not explain the open; why the router
+rerouted the net and lost the port is not known yet. The missing wire also
 shortens the extracted clock path: the mean arrival at the port registers
 reads 286.0 ps at SS (route-5: 321.7 ps), and the own skew check reads a
 mean of 307.1 ps (route-5: 344.6 ps). Those figures are therefore not the
