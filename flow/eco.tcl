@@ -318,27 +318,21 @@ foreach net $rails {
 utl::info FLW 997 "ECO: $removed supply vias on the other rail removed"
 
 # ROUTING OF THE CHANGED NETS
-# The nets whose pins changed lose their wires, and the global and detailed
-# routers route them again. The detailed router still passes over the whole
-# block and may move neighbouring wires: on route-5's database, pin access
-# took 14 minutes and the first pass over 35 at four threads (a trial stopped
-# there).
+# The nets whose pins changed lose their wires and get new route guides; the
+# detailed router then routes them alone, with every other net held as it
+# was (eco_route.tcl).
 if {[llength $inserted]} {
+  source $::env(MSU_FLOW_DIR)/eco_route.tcl
+  set changed {}
   foreach {buffer net} $inserted {
-    foreach changed [list $net [[$buffer findITerm Y] getNet]] {
-      set wire [$changed getWire]
+    foreach net [list $net [[$buffer findITerm Y] getNet]] {
+      lappend changed $net
+      set wire [$net getWire]
       if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
-  set violations 0
-  if {[file exists $::env(REPORTS_DIR)/6_eco_drc.rpt]} {
-    set violations [llength [regexp -all -inline {violation type} [read [open $::env(REPORTS_DIR)/6_eco_drc.rpt]]]]
-  }
-  if {$violations} {
-    utl::error FLW 982 "ECO: detailed route left $violations violations ($::env(REPORTS_DIR)/6_eco_drc.rpt)"
-  }
+  msu_route_changed_nets $block $changed $::env(REPORTS_DIR)/6_eco_drc.rpt
   utl::info FLW 983 "ECO: [expr {[llength $inserted] / 2}] far-load buffers placed and routed, 0 route violations"
 }
 

@@ -119,7 +119,7 @@ MSU_STAGE_CHAIN = $(MSU_DRY_RUN) --session $(MSU_SESSION) \
 	  --config-input PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL \
 	  --result $(addprefix $(MSU_RESULTS)/,6_final.odb 6_final.sdc 6_final.spef 6_final.gds) \
 	--stage eco $(call msu_setting,$(MSU_RUN_eco)) $(call msu_setting,$(MSU_FINISH_eco)) \
-	  --input $(MSU_ROOT)/flow/eco.tcl \
+	  --input $(MSU_ROOT)/flow/eco.tcl $(MSU_ROOT)/flow/eco_route.tcl \
 	  --config-input PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL \
 	  --result $(addprefix $(MSU_ECO_WORK)/results/,6_final.odb 6_final.gds)
 
@@ -199,6 +199,16 @@ layout-check-cases:
 	    echo "FAIL  $$name: check $$only did not run, see $(MSU_CASES)/$$name.txt"; exit 1; \
 	  fi; \
 	done
+
+# The ECO's open-pin test (eco_route.tcl) must pass the routed core_clk and
+# fail it cut down to one stub.
+.PHONY: eco-route-cases
+eco-route-cases:
+	mkdir -p $(MSU_CASES)
+	GOOD_ODB=$(MSU_ECO_WORK)/results/6_final.odb MSU_FLOW_DIR=$(MSU_ROOT)/flow \
+	  openroad -no_init -no_splash -exit $(MSU_ROOT)/tests/cases/eco_open_net.tcl > $(MSU_CASES)/eco_open_net.log 2>&1; \
+	  status=$$?; grep -E '^(ok|FAIL)  ' $(MSU_CASES)/eco_open_net.log; \
+	  test $$status = 0 && test $$(grep -c '^ok    ' $(MSU_CASES)/eco_open_net.log) = 2
 
 # The floorplan check must fail on a turned macro and on a moved outline.
 .PHONY: floorplan-check-cases
