@@ -324,7 +324,12 @@ utl::info FLW 997 "ECO: $removed supply vias on the other rail removed"
 if {[llength $inserted]} {
   source $::env(MSU_FLOW_DIR)/eco_route.tcl
   set changed {}
+  set areas {}
+  set margin [expr {2 * $dbu}]
   foreach {buffer net} $inserted {
+    set box [$buffer getBBox]
+    lappend areas [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
     foreach net [list $net [[$buffer findITerm Y] getNet]] {
       lappend changed $net
       set wire [$net getWire]
@@ -332,7 +337,7 @@ if {[llength $inserted]} {
     }
   }
   global_route -end_incremental
-  msu_route_changed_nets $block $changed $::env(REPORTS_DIR)/6_eco_drc.rpt
+  msu_route_changed_nets $block $changed $areas $::env(REPORTS_DIR)/6_eco_drc.rpt
   utl::info FLW 983 "ECO: [expr {[llength $inserted] / 2}] far-load buffers placed and routed, 0 route violations"
 }
 

@@ -3,10 +3,11 @@
 # routed database every net has them: in release-1.0 the ECO's detailed route
 # swept the whole block for 50 minutes and left core_clk open at its port,
 # a net that the ECO never touched. Here each net that keeps its wiring is
-# held: its wire is detached, the net is made special, and its shapes stand
-# as special wires, which the router treats as fixed. The router then routes
-# only the changed nets. Afterwards the held nets get their own wires back
-# unchanged, and each changed net must join all of its pins.
+# held: its wire is detached, its guides are put aside (the router stops on
+# guides of a special net, DRT-0218), the net is made special, and its shapes
+# stand as special wires, which the router treats as fixed. The router then
+# routes only the changed nets. Afterwards the held nets get their own wires
+# and guides back unchanged, and each changed net must join all of its pins.
 
 # Shapes of a net's wire: {layer x1 y1 x2 y2} for a segment or patch,
 # {via VIA x y} for a via (VIA a dbTechVia or dbVia).
@@ -32,15 +33,42 @@ proc msu_wire_shapes {wire} {
   return $shapes
 }
 
-# Holds every routed net outside $changed; returns {net wire ...}.
-proc msu_hold_nets {block changed} {
+# Holds every routed net outside $changed, except those with a shape inside
+# one of $areas ({x1 y1 x2 y2} each): those lose their wires and are routed
+# again with the changed nets, since a new cell's pins may sit under their
+# wires (on the placed-and-routed gcd design, a buffer under held wires left
+# 21 M2 violations that no pass could clear). Returns
+# {held {net wire guides ...} rerouted {net ...}}.
+proc msu_hold_nets {block changed areas} {
   set held {}
+  set rerouted {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [lsearch -exact $changed $net] >= 0} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
+    set shapes [msu_wire_shapes $wire]
+    set near 0
+    foreach shape $shapes {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape - - x1 y1
+        set x2 $x1
+        set y2 $y1
+      } else {
+        lassign $shape - x1 y1 x2 y2
+      }
+      foreach area $areas {
+        lassign $area ax1 ay1 ax2 ay2
+        if {$x1 <= $ax2 && $x2 >= $ax1 && $y1 <= $ay2 && $y2 >= $ay1} { set near 1; break }
+      }
+      if {$near} break
+    }
+    if {$near} {
+      odb::dbWire_destroy $wire
+      lappend rerouted $net
+      continue
+    }
     set swire [odb::dbSWire_create $net ROUTED]
-    foreach shape [msu_wire_shapes $wire] {
+    foreach shape $shapes {
       if {[lindex $shape 0] eq "via"} {
         lassign $shape - via x y
         odb::dbSBox_create $swire $via $x $y NONE
@@ -49,18 +77,30 @@ proc msu_hold_nets {block changed} {
         odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
       }
     }
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
     $wire detach
     $net setSpecial
-    lappend held $net $wire
+    lappend held $net $wire $guides
   }
-  return $held
+  return [list held $held rerouted $rerouted]
 }
 
 proc msu_release_nets {held} {
-  foreach {net wire} $held {
+  foreach {net wire guides} $held {
     $net destroySWires
     $net clearSpecial
     $wire attach $net
+    foreach guide $guides {
+      lassign $guide layer via_layer box congested jumper connected
+      set new [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $new setIsJumper $jumper
+      $new setIsConnectedToTerm $connected
+    }
   }
 }
 
@@ -157,9 +197,10 @@ proc msu_open_pins {net} {
 }
 
 # Routes the nets in $changed, whose wires are already destroyed and which
-# have route guides, with every other net held. Stops on any violation, on a
-# held net whose wire changed, and on an open pin of a changed net.
-proc msu_route_changed_nets {block changed drc_report} {
+# have route guides, and the nets with wires in $areas, with every other net
+# held. Stops on any violation, on a held net whose wire changed, and on an
+# open pin of a routed net.
+proc msu_route_changed_nets {block changed areas drc_report} {
   set before {}
   foreach net [$block getNets] {
     set wire [$net getWire]
@@ -167,9 +208,17 @@ proc msu_route_changed_nets {block changed drc_report} {
       dict set before [$net getName] [list [$wire getId] [$wire length] [$wire count]]
     }
   }
-  set held [msu_hold_nets $block $changed]
-  utl::info FLW 970 "ECO route: [expr {[llength $held] / 2}] nets held with their wires, [llength $changed] nets routed"
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  # Access points are found for every pin before the nets are held, so that
+  # the new cells' pins have them; the router then skips its own pin access,
+  # which stops in its database update on the pins of held nets.
+  pin_access
+  set hold [msu_hold_nets $block $changed $areas]
+  set held [dict get $hold held]
+  set rerouted [dict get $hold rerouted]
+  foreach net $rerouted { dict unset before [$net getName] }
+  utl::info FLW 970 "ECO route: [expr {[llength $held] / 3}] nets held with their wires, [llength $changed] changed nets and [llength $rerouted] nets near the new cells routed"
+  utl::info FLW 976 "ECO route: nets near the new cells: [lmap net [lrange $rerouted 0 19] {$net getName}]"
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1 -no_pin_access
   msu_release_nets $held
 
   set violations 0
@@ -195,7 +244,7 @@ proc msu_route_changed_nets {block changed drc_report} {
     utl::error FLW 972 "ECO route: $moved held nets changed"
   }
   set opens 0
-  foreach net $changed {
+  foreach net [concat $changed $rerouted] {
     set open [msu_open_pins $net]
     if {[llength $open]} {
       utl::warn FLW 973 "ECO route: [$net getName] does not join [llength $open] pins: [lrange $open 0 4]"
@@ -205,5 +254,5 @@ proc msu_route_changed_nets {block changed drc_report} {
   if {$opens} {
     utl::error FLW 974 "ECO route: $opens routed nets open"
   }
-  utl::info FLW 975 "ECO route: [llength $changed] nets routed and joined, [dict size $before] held nets unchanged"
+  utl::info FLW 975 "ECO route: [expr {[llength $changed] + [llength $rerouted]}] nets routed and joined, [dict size $before] held nets unchanged"
 }
