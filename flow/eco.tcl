@@ -152,7 +152,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_max_transition 300 [current_design]
 set split_nets [dict create]
-foreach pin [msu_slew_pins] {
+# Off unless MSU_ECO_FAR_LOADS is 1: with every other net held, the routing
+# of the two buffered nets stopped at 38 violations in release-1.0.
+set far_pins [expr {$::env(MSU_ECO_FAR_LOADS) ? [msu_slew_pins] : {}}]
+foreach pin $far_pins {
   set iterm [$block findITerm $pin]
   if {$iterm eq "NULL"} continue
   set net [$iterm getNet]

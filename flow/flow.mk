@@ -69,7 +69,10 @@ MSU_RUN_route = $(MSU_LATE) NUM_CORES=12 do-5_2_route
 # Fill cells, the final report with extracted parasitics, and the GDS.
 MSU_RUN_final = $(MSU_LATE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
-MSU_RUN_eco    = $(MSU_ECO) MSU_ECO_SETUP_MARGIN=10 MSU_ECO_HOLD_MARGIN=10 \
+# MSU_ECO_FAR_LOADS=1 turns on the far-load buffers; off, since their routing
+# has not yet closed on the routed block (runs/release-1.0.rst).
+MSU_ECO_FAR_LOADS ?= 0
+MSU_RUN_eco    = $(MSU_ECO) MSU_ECO_SETUP_MARGIN=10 MSU_ECO_HOLD_MARGIN=10 MSU_ECO_FAR_LOADS=$(MSU_ECO_FAR_LOADS) \
 	RUN_SCRIPT=$(MSU_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco run
 MSU_FINISH_eco = $(MSU_ECO) do-6_report do-gds
 
