@@ -75,3 +75,57 @@ wires, then put back), so that the router routes only the changed nets.
 The ECO stage must also fail on any open that its routing leaves, which
 the router does not report. Until then the release stays open: no release
 is declared from this run.
+
+Second attempt (commits d963f59 to 4008250)
+-------------------------------------------
+
+The first build was lost with its machine. ``make signoff
+MSU_RUN_NAME=release-1.0 SIGNOFF_CORES=6`` in a new clean clone, from an
+empty ``build/``, began at 11:50 at commit d963f59. The stages through the
+final report repeat route-5 key for key (place a293be9d8a24, cts
+46cd0442479f, grt 623f7aa82d30, route 4ea1ec9981e1, final 1f13a601a1b0),
+and so do the figures::
+
+    5_2_route: Elapsed time 1:07:29, 0 violations, peak 24.0 GB
+    6_final: slow setup wns 22.1  hold wns 34.9 | fast hold wns 10.0 (ps)
+
+Synthesis to the final report took 1 h 56 min (11:50 to 13:46).
+
+ECO routing with every other net held, three forms:
+
+1. d963f59: each net that the ECO did not change became special, with its
+   wire as special wiring. The router stopped at once::
+
+       [ERROR DRT-0218] Guide is not connected to design for net _33713_
+
+   The held nets kept their route guides. On ORFS's own gcd design, routed
+   here at three threads as a scratch case, the fix (guides put aside and
+   restored) then stopped the router in its database update
+   (``dbITerm::setAccessPoint``, signal 11); ``pin_access`` before the hold
+   and ``detailed_route -no_pin_access`` mended that, and a buffer under
+   held wires left 21 M2 violations that no pass cleared.
+2. 8ef7d95: the nets with wires within 2 um of a new buffer are rerouted
+   with the changed nets. On gcd: 0 violations, every pin joined. On the
+   block::
+
+       FLW-0980 net7641 gives 72 loads to eco_slew_buf_010472; net6163 gives 56 loads to eco_slew_buf_110473
+       FLW-0970 ECO route: 53535 nets held with their wires, 4 changed nets and 405 nets near the new cells routed
+       pin access 4 min 31 s
+       router passes: 1,140, 109, 53, 38, then 38 through the 16th pass
+
+   Each pass took 12 to 18 minutes, because the router works over every
+   tile of the block whatever number of nets it routes, and memory rose to
+   36 GB. The run was stopped at the 16th pass (15:45). Where the 38
+   violations lie was not read: the router writes its report only at the
+   end.
+3. That is the third ECO routing to fail on this slew (release-1.0's first
+   ECO, then forms 1 and 2). The far-load buffers are now off by default
+   (``MSU_ECO_FAR_LOADS=0``, commit 4008250), and the FF slew on net6163
+   is listed in signoff/pending with route-5's figure (26 pins at 335 ps,
+   limit 320) and its cause.
+
+The same ``make signoff`` was moved (fast-forward) to 4008250 and started
+again at 17:04 with ``SIGNOFF_CORES=12``; its stages through the final
+report were up to date, and the ECO stage (key 8332136b7fac) reran. Its
+sign-off had not ended when this record was written: no release is
+declared from it yet.

@@ -207,3 +207,18 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 0 router violations; signoff finds 1 open (core_clk)
      - 7,322 cell area, 52,696 cells
      - `release-1.0 <release-1.0.rst>`_
+   * - release-1.0 (second)
+     - 22a2cc2 (flow d963f59 from empty through the final stage, then
+       8ef7d95 and 4008250 from the ECO stage)
+     - ``make signoff`` from an empty build: stages through the final
+       report equal route-5's, key for key; the ECO routing with every
+       other net held stopped on DRT-0218, then stayed at 38 router
+       violations through 16 passes (stopped); far-load buffers turned
+       off, FF slew listed; sign-off at 4008250 under way
+     - +22.1 (final, before the ECO)
+     - 0
+     - +34.9 (SS), +10.0 (FF) (final)
+     - 0 at global route
+     - ECO route: 38 violations left, stopped
+     - 52,694 cells (final)
+     - `release-1.0 <release-1.0.rst>`_

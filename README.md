@@ -30,23 +30,27 @@ and every own check but the listed clock layers.
   because the wire of that 85-load net, not its SLVT driver, sets the slew
   ([runs/route-5.rst](runs/route-5.rst)).
 - **release-1.0**, the candidate for release, is `make signoff` from an
-  empty `build/` in a clean checkout, begun at commit a0d8ac8 and moved to
-  commit 4dc8402 before its ECO stage (the two differ, among flow inputs,
-  only in the ECO script). Through detailed routing it repeats route-5 key
-  for key. Its ECO gives the far loads of two nets a buffer of their own and
-  mends the slew, but the detailed router, which passes over the whole block,
-  opened `core_clk` at its port: SIGNOFF FAIL on `routing`, `lvs` and
-  `parasitics` ([runs/release-1.0.rst](runs/release-1.0.rst)). The ECO has
-  to hold every net that it does not change; that is not done yet.
+  empty `build/` in a clean checkout. Through the final report it repeats
+  route-5 key for key. Its first ECO gave the far loads of two nets a buffer
+  of their own and mended the slew, but its whole-block detailed route
+  opened `core_clk` at its port. Routing the two nets with every other net
+  held (flow/eco_route.tcl) first stopped on the held nets' route guides
+  (DRT-0218), then stayed at 38 router violations through 16 passes of
+  12 to 18 minutes each ([runs/release-1.0.rst](runs/release-1.0.rst)).
+  After these three attempts the far-load buffers are off by default and
+  the FF slew of net6163 (26 pins at 335 ps, limit 320, route-5) is listed
+  in [signoff/pending](signoff/pending). A `make signoff` at commit 4008250
+  began at 17:04 on the kept build; its result is not in this README yet.
 - **route-4** passed `signoff` from an empty build in about four hours,
   but missed the skew (90.6 ps). **route-3** passes `signoff` and every own
   check but the clock layers; the hand-off views now in the integration
   notes come from it.
-- Open items in [signoff/pending](signoff/pending): the clock layers, listed
-  after three attempts (best: 9 leaf shapes on M6 and M7 in route-5, 42
-  trunk nets with long jogs in route-2).
-- No release yet: release 1.0 waits for a run that passes `signoff` and the
-  own checks with the ECO's routing confined to the nets it changes.
+- Open items in [signoff/pending](signoff/pending), each listed after
+  three attempts: the clock layers (best: 9 leaf shapes on M6 and M7 in
+  route-5, 42 trunk nets with long jogs in route-2) and the FF slew of
+  net6163 (best: route-5, 335 ps against 320 ps).
+- No release yet: release 1.0 waits for the `make signoff` record at
+  4008250; with two items listed, that release will not be signed off.
 
 RTL freeze is on the RTL of commit 22a2cc2, and the outline is fixed (core
 116.802 x 175.230 um, die 118.962 x 177.390 um).
