@@ -126,6 +126,32 @@ ECO routing with every other net held, three forms:
 
 The same ``make signoff`` was moved (fast-forward) to 4008250 and started
 again at 17:04 with ``SIGNOFF_CORES=12``; its stages through the final
-report were up to date, and the ECO stage (key 8332136b7fac) reran. Its
-sign-off had not ended when this record was written: no release is
-declared from it yet.
+report were up to date, and the ECO stage (key 8332136b7fac) reran with
+no far-load buffers (FLW-0981: 0 nets) and one driver moved to SLVT for
+slew (place7642), as in route-5.
+
+Sign-off at 4008250: SIGNOFF FAIL on ``electrical``
+---------------------------------------------------
+
+``signoff run --record`` took 20 minutes at 12 jobs; 27 checks pass::
+
+    FAIL  electrical   11 of 13 items passed
+          fail slew/func/FF: 26 pins over; worst place6163/A 0.335 ns (at most 0.32)
+          fail slew/shift/FF: 26 pins over; worst place6163/A 0.335 ns (at most 0.32)
+    setup +22.1 ps (SS), hold +34.9 ps (SS), +21.5 ps (TT), +10.0 ps (FF)
+    clock skew 52.3 ps, port skew 27.0 ps
+    IR drop 0.94% VDD, 0.83% VSS; power 68.5 mW at TT (estimates)
+
+The two rows ``electrical:slew/func/FF`` and ``electrical:slew/shift/FF``
+in signoff/pending, added after this run and tried with ``signoff run
+--only electrical`` (own ``--out``), still read FAIL: the listing does
+not change the verdict, and why was not read in this session.
+
+Own checks on the same database: layout checks pass but the two listed
+clock-layer items (9 leaf shapes on M6, 50 trunk nets with long jogs;
+skew 45.0 ps); the layout and floorplan check cases and the ECO open-pin
+case (``make eco-route-cases``) pass. Scan shift, the four-state reset
+check and the hand-off views had not ended when this record was written.
+
+No release is declared: the block is not signed off, with the FF slew of
+net6163 and the clock layers open.

@@ -214,11 +214,12 @@ rest on the typical-only SRAM and register-file views are estimates.
        report equal route-5's, key for key; the ECO routing with every
        other net held stopped on DRT-0218, then stayed at 38 router
        violations through 16 passes (stopped); far-load buffers turned
-       off, FF slew listed; sign-off at 4008250 under way
-     - +22.1 (final, before the ECO)
+       off, FF slew listed; sign-off at 4008250: SIGNOFF FAIL on
+       ``electrical`` (slew of net6163 at FF, as route-5), 27 checks pass
+     - +22.1
      - 0
-     - +34.9 (SS), +10.0 (FF) (final)
+     - +34.9 (SS), +10.0 (FF)
      - 0 at global route
-     - ECO route: 38 violations left, stopped
-     - 52,694 cells (final)
+     - 0 router violations at route; drc and lvs pass
+     - 52,694 cells
      - `release-1.0 <release-1.0.rst>`_

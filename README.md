@@ -39,8 +39,10 @@ and every own check but the listed clock layers.
   12 to 18 minutes each ([runs/release-1.0.rst](runs/release-1.0.rst)).
   After these three attempts the far-load buffers are off by default and
   the FF slew of net6163 (26 pins at 335 ps, limit 320, route-5) is listed
-  in [signoff/pending](signoff/pending). A `make signoff` at commit 4008250
-  began at 17:04 on the kept build; its result is not in this README yet.
+  in [signoff/pending](signoff/pending). `make signoff` at commit 4008250
+  then gave SIGNOFF FAIL on `electrical` only (that slew), with setup
+  +22.1 ps, hold +10.0 ps at FF and skew 52.3 ps; the pending rows do not
+  change the verdict.
 - **route-4** passed `signoff` from an empty build in about four hours,
   but missed the skew (90.6 ps). **route-3** passes `signoff` and every own
   check but the clock layers; the hand-off views now in the integration
@@ -49,8 +51,8 @@ and every own check but the listed clock layers.
   three attempts: the clock layers (best: 9 leaf shapes on M6 and M7 in
   route-5, 42 trunk nets with long jogs in route-2) and the FF slew of
   net6163 (best: route-5, 335 ps against 320 ps).
-- No release yet: release 1.0 waits for the `make signoff` record at
-  4008250; with two items listed, that release will not be signed off.
+- No release yet: release 1.0 is not declared, since the block is not
+  signed off (FF slew of net6163, clock layers).
 
 RTL freeze is on the RTL of commit 22a2cc2, and the outline is fixed (core
 116.802 x 175.230 um, die 118.962 x 177.390 um).
