@@ -7,16 +7,16 @@ only the Brayer-MSU block implementation specification beside it. Every fault
 below was shown with a concrete case and checked against the plan. Rows 1 to
 13 are the findings of the design review record, under the same numbers, and
 were fixed in the plan before design work started. Rows S1 to S5 are the
-cases of a second review of the plan, all of which held. Their fixes are
+cases of a second review of the plan, all of which held, and their fixes are
 settled in the Brayer-MSU interface. The fixes of both reviews are carried
 into the Brayer-MSU interface and the Brayer-MSU design plan.
 
-The last column names the test or run that covers each row and its result.
-Bench runs are those of ``design.json`` on the RTL at commit 22a2cc2, all
-passing under ``signoff`` (lock, design, bench, coverage, mutants). Murphi
-runs are those of ``make model`` (Protocol models). The sign-off run also
-passes the bench on the synthesized and final netlists (gatesim, runs eco-2
-and route-3).
+The last column gives the test or run that covers each row, with its result.
+Bench runs are the testbench runs of ``design.json`` on the RTL at commit
+22a2cc2, and all pass under ``signoff`` (lock, design, bench, coverage,
+mutants). Murphi runs are those of ``make model`` (Protocol models). The
+sign-off run also passes the bench on the synthesized and final netlists
+(gatesim, runs eco-2 and route-3).
 
 Design review record
 ====================
@@ -39,7 +39,7 @@ Design review record
      - Fallback to the cluster with the most credits, open at 16, and an
        input gate that guarantees an open fallback to every group that can
        reach the guard.
-     - Murphi ``pipeline`` (passes; the weaker gate fails), run
+     - Murphi ``pipeline`` (passes, and the weaker gate fails), run
        ``credit_exhaustion`` (passes, with every count at 7)
    * - 2
      - Updating the counts in cycle 3 adds decode, popcount and subtract
@@ -103,7 +103,7 @@ Design review record
      - moderate
      - The set counter wraps at ``LFST_ENTRIES``.
      - run ``training`` at ``LFST_ENTRIES`` 112, which is not a power of
-       two (more new sets than entries; passes)
+       two, with more new sets than entries (passes)
    * - 9
      - Store Sa of set 5 is in flight in last-store entry 5. A violation
        merges set 9 into set 5 and clears the entry, and the next load of set
@@ -111,15 +111,15 @@ Design review record
      - moderate
      - Only a new ID from the counter invalidates its entry. A merge keeps
        it.
-     - run ``training`` (merge with a store in flight; passes), Murphi
-       ``pipeline`` (passes)
+     - run ``training`` with a merge while a store is in flight (passes),
+       Murphi ``pipeline`` (passes)
    * - 10
      - The kit's macro models OR writes and ignore the mask. Merging set 9
        (entry 0x89) into set 5 writes 0x85 over 0x89 and leaves 0x8D, and
        reusing an in-flight slot mixes two PCs.
      - moderate
-     - Our own models with overwrite and mask. The kit's Verilog is never
-       compiled, and read data of a disabled cycle is never used.
+     - Our own models with overwrite and mask. The Verilog of the kit is not
+       compiled, and read data of a disabled cycle is not used.
      - run ``training`` on RTL and, under gatesim, on the synthesized and
        final netlists (pass, eco-2 and route-3)
    * - 11
@@ -137,15 +137,15 @@ Design review record
      - moderate
      - One valid flop per SRAM word, all cleared in one cycle, with no
        sweep.
-     - run ``workload`` with a periodic clear: 2,400 cycles, 2,042 groups
-       and 179 updates, so the goal's slack is 0 (passes)
+     - run ``workload`` with a periodic clear (passes). It gives 2,400
+       cycles, 2,042 groups and 179 updates, a slack of 0 on the goal.
    * - 13
      - A store with tag 0x040 waits at the head with ``rob_head`` 0x040. A
        rule of "younger than the head" clears its entry and a load of its set
        passes it.
      - minor
      - An entry is live while (tag - ``rob_head``) mod 512 is below 256.
-     - run ``training`` (store held at the ROB head; passes)
+     - run ``training`` with a store held at the ROB head (passes)
 
 Second review
 =============
@@ -170,11 +170,11 @@ Second review
        before the squash, and the clusters to return one credit for every
        micro-op sent, discarded and flushed ones included, with any excess
        over seven carried into later cycles. The unit is unchanged.
-     - run ``squash_refetch``: a squash flushes 53 queued entries of one
-       cluster in one cycle and discards 40 micro-ops leaving the unit, the
-       clusters return every credit at up to seven a cycle, all counts come
-       back to 64 and the next 30 groups are taken in 31 cycles (passes; a
-       cluster that drops the excess fails it)
+     - run ``squash_refetch`` (passes). A squash flushes 53 queued entries
+       of one cluster in one cycle and discards 40 micro-ops leaving the
+       unit. The clusters return every credit at up to seven a cycle, all
+       counts come back to 64 and the next 30 groups are taken in 31 cycles.
+       A cluster that drops the excess fails it.
    * - S2
      - All counts are 16. Group A sends one micro-op to each cluster and
        group B, still seeing 16, sends eight to cluster 0. Group C sees 15
@@ -196,8 +196,8 @@ Second review
      - The interface states that ``squash_tag`` may name an already squashed
        micro-op and that the ROB ignores a tag outside its head-to-tail
        range. The unit is unchanged.
-     - run ``squash_refetch`` (reports one cycle apart, younger second;
-       passes)
+     - run ``squash_refetch`` with reports one cycle apart, the younger
+       second (passes)
    * - S4
      - A unit that decrements only nonzero hop counts forwards an answered
        frame with hop 0. A write to unit 5 then also writes units 6 to 95,
@@ -217,6 +217,6 @@ Second review
      - moderate
      - The snapshot is not loaded during core reset nor for 32 ``core_clk``
        cycles (four ``ring_clk`` periods) after it.
-     - Murphi ``messages``, run ``core_reset`` (counter read across the
-       reset, and resets ending at eight phases of ``ring_clk``; passes).
+     - Murphi ``messages``. Run ``core_reset`` passes with a counter read
+       across the reset and resets ending at eight phases of ``ring_clk``.
        The Murphi model needs a hold-off of at least 16 cycles.

@@ -1,21 +1,22 @@
-=============================
+====================
 Brayer-MSU interface
-=============================
+====================
 
 Brayer-MSU (module ``brayer_msu``) sits between rename and the eight execution
 clusters of the core. Every ``core_clk`` cycle it can take one group of eight
 micro-ops from rename, predict for each load the store it depends on, choose a
-cluster for every micro-op and send the group east exactly five cycles later.
+cluster for every micro-op and send the group east five cycles later.
 Ordering violations and misforwards reported by the eight load-store slices
 train its tables and produce squash requests for the ROB. A register ring on
 ``ring_clk`` holds the hash seeds, the clearing interval, the enables and read
 access to the event counters.
 
 The store-set scheme, steering a load to the cluster of its predicted store with
-that store's tag, and per-PC clearing after a misforward are taken from the
-paper *Memory Dependence Steering and Speculative Forwarding*. This document
-states what is seen at every port and ring register. Internal registers and
-tables are described only as far as the port behaviour depends on them.
+the tag of that store, and per-PC clearing after a misforward are taken from
+the paper *Memory Dependence Steering and Speculative Forwarding*. The
+behaviour at every port and ring register is specified here. Internal
+registers and tables are described only where the port behaviour depends on
+them.
 
 Parameters
 ==========
@@ -31,7 +32,7 @@ Parameters
      - 112
      - entries of the last-store table and number of store-set IDs. Values
        from 64 to 128 are accepted, and 112 brings the first synthesis
-       closest to 48,000 cells (run synth-1 in runs/). A set ID is
+       closest to 48,000 cells (run record synth-1). A set ID is
        ``$clog2(LFST_ENTRIES)`` bits, carried in a 7-bit field.
    * - ``CLUSTER_CREDITS``
      - 64
@@ -355,20 +356,20 @@ and at no other time.
    * - a
      - dispatch register (eight micro-ops and the group valid)
    * - a+1
-     - cycle-1 register: memory slots and hashes. The SRAM copies and the
-       word-valid flops sample their addresses.
+     - cycle-1 register with the memory slots and hashes. The SRAM copies and
+       the word-valid flops sample their addresses.
    * - a+2
-     - cycle-2 register: for each memory slot the set-ID valid and set ID,
-       and the slice valid and slice
+     - cycle-2 register with the set-ID valid and set ID, and the slice valid
+       and slice, of each memory slot
    * - a+3
-     - cycle-3 register: for each micro-op the cluster, source and
-       predicted store. The last-store table is written and the group's
-       credit takes are registered.
+     - cycle-3 register with the cluster, source and predicted store of each
+       micro-op. The last-store table is written and the credit takes of the
+       group are registered.
    * - a+4
-     - cycle-4 register: the assembled 80-bit micro-ops after the age check.
-       The in-flight load table is written.
+     - cycle-4 register with the assembled 80-bit micro-ops after the age
+       check. The in-flight load table is written.
    * - a+5
-     - output register: ``steer_valid`` and ``steer_uop``
+     - output register (``steer_valid`` and ``steer_uop``)
 
 Bits 63:0 of every micro-op travel beside the pipeline in a delay line and are
 not changed.
@@ -415,7 +416,7 @@ Word-valid flops
 Each table has one valid flop per 32-bit word (256 per table), shared by its
 four copies and sampled at the same edge as the SRAM address (a+1). A word
 whose flop is 0 reads as four (or eight) invalid entries, whatever the SRAM
-holds. A training write sets the word's flop. Core reset and a seed change
+holds. A training write sets the flop of the word. Core reset and a seed change
 clear the flops of both tables, and the periodic clear those of the store-set
 ID table. A clear at edge e is seen by lookups whose SRAM edge a+1 is e+1 or
 later. A lookup that samples at edge e sees the flops as they were before
@@ -452,7 +453,7 @@ hint. Each valid micro-op first gets a chosen cluster and a source:
 
 #. A store whose set has an earlier store in the group takes the final
    cluster of the first store of its set in the group, source 1. All stores
-   of one set in one group therefore go to one cluster.
+   of one set in one group thus go to one cluster.
 #. A store with a valid set ID and no earlier same-set store takes the
    cluster of the live last-store entry of its set, source 1. Without a live
    entry it takes ``reg_cluster``, source 0.
@@ -500,8 +501,8 @@ registered at a+3 (``takes_q``). At every edge
 
 ``count[c] <= min(127, count[c] - takes_q[c] + ret_q[c])``
 
-so a group's takes come off the count one edge after the group passes the
-guard.
+The takes of a group therefore come off the count one edge after the group
+passes the guard.
 
 Guard
 -----
@@ -530,17 +531,18 @@ after edge e+2 and sees the counts written at edge e+2. The term
 ``count - takes_q`` before edge e-1 is the count after edge e-1 less any
 returns. The groups in the cycle-2, cycle-1 and dispatch registers before edge
 e-1 have their takes subtracted at edges e, e+1 and e+2. Each can send all
-eight micro-ops to one cluster, so the cluster that met the gate still holds
-at least 16 credits at G's guard. Since it is open, the fallback, which has at
-least as many credits, is open too. The group taken at edge e-1 is the one
-whose takes are still in ``takes_q`` at G's guard, and the threshold of 16
-covers it. The guard therefore never sends a cluster more micro-ops than it
-has credits and never meets a group without an open destination.
+eight micro-ops to one cluster. Even then the cluster that met the gate
+still holds at least 16 credits when G is at the guard. Because that cluster
+is open, the fallback, which has at least as many credits, is open too. The
+group taken at edge e-1 is the one whose takes are still in ``takes_q`` when
+G is at the guard, and the threshold of 16 covers it. The guard therefore
+never sends a cluster more micro-ops than it has credits and never meets a
+group without an open destination.
 
 With three groups always ahead at full rate, one cluster needs 16 + 24 = 40
 credits for ``disp_ready`` to stay high. That is the minimum of
 ``CLUSTER_CREDITS``. The maximum, 120, leaves room for seven excess credits
-below the count's saturation at 127.
+below the saturation of the count at 127.
 
 Result stage
 ============
@@ -559,9 +561,9 @@ Forward hint
 ------------
 
 ``fwd`` is 1 when forwarding is enabled, the load still has a predicted store
-after the age check, and its final cluster is the predicted store's cluster.
-A load moved away from its store's cluster loses the hint, because the local
-forward buffer sits in the store's slice.
+after the age check, and its final cluster is the cluster of the predicted
+store. A load moved away from that cluster loses the hint, because the local
+forward buffer sits in the slice of the store.
 
 The predicted store tag is a hint. It can name a store that has retired, has
 been squashed, or was never the load's producer. The receivers must use it
@@ -620,7 +622,7 @@ At edge r+1 the oldest load tag among the reports taken at edge r is written
 to ``squash_tag`` and ``squash_valid`` is set. Age is
 ``(rob_tag - rob_head_q) mod 512``. The smallest age is the oldest, and a tie
 goes to the lower slice. All reports of one cycle are merged into one request.
-``squash_valid`` therefore carries at most one request a cycle and stays high
+``squash_valid`` thus carries at most one request a cycle and stays high
 for one cycle per request. Reports taken in successive cycles give requests in
 successive cycles, even when a later one names a micro-op that an earlier
 request has already squashed.
@@ -687,14 +689,14 @@ at edge r into an empty queue with the sequencer in IDLE.
        the queue is empty.
 
 ``hold_ready`` is a register that is high exactly in H1 and H2. No group is
-taken at edges t+1 and t+2. The tables are therefore free at t+2 and t+3, and
+taken at edges t+1 and t+2. The tables are then free at t+2 and t+3, and
 no group writes the last-store table at t+4. Groups taken at edge t or earlier
 keep the lookups of the old tables. The first group taken at edge t+3 or
 later sees the whole update. A word whose flop was 0 at RD is written with
 all its other entries 0. Each pass through H1 and H2 is one training update
 (a bubble).
 
-Queued updates that pass their check therefore run one every 7 cycles, from
+Queued updates that pass their check run one every 7 cycles, from
 ENTRY_READ to INV. After a stale drop the next pop is in the IDLE cycle that
 follows ENTRY_CHECK. A second pass goes from INV straight to H1, with no new
 entry read or check, so its H1 ends at t+5.
@@ -731,7 +733,7 @@ pass (see `Update sequencer`_), which is a second bubble and a second training
 update. It normally finds L valid and writes S. A clear between the passes
 can leave both entries invalid again. The second pass then takes another new
 set ID for L and is followed by a further pass on the same rule. The number
-of passes is therefore bounded only by the clears. The set counter resets to 0
+of passes is bounded only by the clears. The set counter resets to 0
 on core reset and is not changed by any clear.
 
 Misforward rule
@@ -799,7 +801,7 @@ The settings are sampled from the core copy at these points.
      - at edge r+1, when the updates of the reports taken at r are queued.
        It does not affect updates already queued.
 
-A group in flight when the forwarding enable changes can therefore see the
+A group in flight when the forwarding enable changes can thus see the
 old prediction enable and the new forwarding enable.
 
 Throughput
@@ -826,19 +828,19 @@ The ring node has one register stage. ``ring_in_valid`` and
 ``ring_in_data`` are not registered separately. The hop test, the read
 multiplexer and the hop decrement work on the port values, and the result is
 captured in the ``ring_out`` register at the ring_clk edge that takes the
-frame. The frame is therefore on ``ring_out`` in the cycle after that edge,
+frame. The frame is then on ``ring_out`` in the cycle after that edge,
 with ``hop = (hop - 1) mod 128``, whether this unit answered it or not. The
 input delay of 4 ns leaves 6 ns of the ring_clk period for this path. A frame
 whose ``hop`` is 0 on arrival is for this unit.
 
 * A write to a writable register updates the register at that edge, and the
   frame leaves with its data unchanged.
-* A read leaves with ``data`` replaced by the register's value before that
-  edge, or 0 for an unknown address.
+* A read leaves with ``data`` replaced by the value of the register before
+  that edge, or 0 for an unknown address.
 
 Writes to read-only or unknown addresses are ignored. An answered frame leaves
-with ``hop`` 127. In a chain of fewer than 128 units no frame is therefore
-answered twice.
+with ``hop`` 127, and in a chain of fewer than 128 units no frame is answered
+twice.
 
 Register map
 ------------
@@ -897,9 +899,9 @@ The configuration (seeds, interval and enables, 52 bits) crosses to
 through a two-flop synchronizer. The ring side loads the bundle only while
 the handshake is idle and then raises the request. The core side takes a
 copy when it sees the request with its acknowledge low, and the handshake
-repeats without end. The counters cross the other way as a 64-bit snapshot
+repeats continuously. The counters cross the other way as a 64-bit snapshot
 under the same handshake. Neither the bundle nor the snapshot has a reset.
-A reset on the sending side therefore cannot change them while the receiver
+A reset on the sending side thus cannot change them while the receiver
 captures them.
 
 .. list-table::
@@ -923,7 +925,7 @@ Resets
 ======
 
 Each reset is synchronous to its clock and acts at every edge at which it is
-sampled low. One such edge is therefore enough. Either domain can be reset
+sampled low, and one such edge is enough. Either domain can be reset
 while the other runs. No port accepts a transfer while the logic behind it is
 in reset. The first cycle after a reset is the cycle after the first edge at
 which the reset is sampled high (edge e1 for ``core_rst_n``, r1 for
@@ -1046,7 +1048,7 @@ Requests that meet
    * - clear at the RD edge of an update
      - RD sees the word as before the clear, and WR at the next edge writes
        the whole word as read and modified and sets its flop
-   * - group's last-store write and a clear at one edge
+   * - last-store write of a group and a clear at one edge
      - the clear wins
    * - new set ID while stores of an old set with that ID are in flight
      - groups taken up to edge t write the last-store table by t+3, and the

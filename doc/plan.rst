@@ -7,12 +7,12 @@ out-of-order core. We build it as one flat block, ``brayer_msu``, in the ASAP7
 kit with OpenROAD-flow-scripts. ``core_clk`` runs at 800 MHz, one eighth of
 the 6,400 MT/s memory data rate, and ``ring_clk`` at 100 MHz. Each cycle the
 unit takes a group of eight micro-ops from rename on the west edge, predicts
-for each load its producing store with a store-set predictor, chooses a
+the producing store of each load with a store-set predictor, chooses a
 cluster for every micro-op under a credit guard and sends the group out of
 the east edge five cycles later. Reports from the eight load-store slices
 arrive on the north edge and train the tables. The register ring enters and
-leaves on the south edge. What is seen at the ports and ring registers is
-specified in the Brayer-MSU interface, and this plan does not repeat it.
+leaves on the south edge. The behaviour at the ports and ring registers is
+specified in the Brayer-MSU interface and is not repeated here.
 
 The block holds about 48,000 standard cells and twelve macros, eight
 ``fakeram7_256x32`` and four ``fakeregfile_32x46``. It is configured for
@@ -22,13 +22,13 @@ sign-off as ``signoff/brayer_msu.toml``, which includes the locked limits in
 Status
 ======
 
-* RTL freeze: declared on the RTL of commit 22a2cc2 (``LFST_ENTRIES`` 112).
-  A later RTL change needs a reason from a report, a review or a failing test,
-  and is listed here with that reason.
-* Outline: fixed at freeze (below).
+* RTL freeze is declared on the RTL of commit 22a2cc2 (``LFST_ENTRIES``
+  112). A later RTL change needs a reason from a report, a review or a failing
+  test, and is listed here with that reason.
+* The outline was fixed at freeze (see `Outline`_).
 * Every figure below that rests on the abstract SRAM and register-file
-  models (their Liberty is typical only, and their LEF is an abstract) is an
-  estimate.
+  models is an estimate, because their Liberty is typical only and their LEF
+  is an abstract.
 
 Units
 =====
@@ -88,17 +88,18 @@ prefix ``msu_``.
 
 The macros sit at ``u_store_set_table.g_copy[k].u_sram.u_macro``,
 ``u_slice_predictor.g_copy[k].u_sram.u_macro`` and
-``u_in_flight_table.g_bank[k].u_regfile.u_macro`` for k = 0 to 3. The kit's
-Verilog for these macros ORs new data into old and ignores the write mask, so
-we never compile it and simulate with our own models in ``tb/macros/``.
+``u_in_flight_table.g_bank[k].u_regfile.u_macro`` for k = 0 to 3. We
+simulate them with our own models in ``tb/macros/`` and do not compile the
+Verilog of the kit, because it ORs new data into old and ignores the write
+mask.
 
 Pipeline
 ========
 
 The latency from the dispatch register to the east output register is fixed
-at five cycles. The Brayer-MSU block implementation specification (Targets)
-allows six. We keep the sixth in reserve for a stage that placed timing shows
-to be needed, and decide on it before RTL freeze.
+at five cycles. The Brayer-MSU block implementation specification (section
+Targets) allows six. The sixth is kept in reserve for a stage that placed
+timing shows to be needed, and is decided before RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -123,22 +124,22 @@ to be needed, and decide on it before RTL freeze.
      - east output register
 
 Cycle 3 is the loop that the Brayer-MSU block implementation specification
-(Known risks) warns about. A group's last-store write must reach the next
-group's read one cycle later, so read, match, choice and write close in one
-cycle. We keep the loop short in the following ways.
+(section Known risks) warns about. The last-store write of a group must reach
+the read of the next group one cycle later, which puts read, match, choice
+and write in one cycle. We keep the loop short as follows.
 
 * Only the cluster and valid bits go round the loop. Write enables and store
   tags are decoded from the cycle-2 register in parallel with the read.
 * Each read port has its own copy of the set-ID register.
 * The guard's answer for each of the eight possible choices is computed from
   registered counts in parallel with the read, so the loop sees one 8:1 mux.
-* The takes are registered and subtracted a cycle later, to keep the popcount
+* The takes are registered and subtracted a cycle later to keep the popcount
   out of the loop.
 * Only the valid bits of the table are reset.
 * The cone uses LVT cells.
 
 The payload delay line has one clock-gated stage per cycle, enabled by the
-stage's group valid, and its stages can be placed wherever the floorplan
+group valid of that stage. Its stages can be placed wherever the floorplan
 needs them.
 
 Memories
@@ -179,15 +180,14 @@ boundary. Lookups only read and training only writes, and the single port of
 a copy serves one or the other in a cycle. The two input cycles of a training
 update pay for this. Clearing needs no sweep, because each SRAM table has one
 valid flop per word, shared by its copies. Gate-level runs start the SRAMs
-with random contents, so nothing is ever read from a word before it is
-written or masked, and read data of a cycle whose chip enable was low is
-never used.
+with random contents. No word is read before it is written or masked, and
+the read data of a cycle with the chip enable low is not used.
 
 ``LFST_ENTRIES`` moves the size most, at 13 flops an entry. We planned 128
-and set it after the first synthesis to come nearest 48,000 cells, within the
-64 to 128 that the Brayer-MSU block implementation specification (Function)
-accepts. The first synthesis gave 51,636 cells at 128 and 48,671 at 112, so
-``LFST_ENTRIES`` is 112 (run synth-1).
+and set it after the first synthesis to the value nearest 48,000 cells,
+within the 64 to 128 that the Brayer-MSU block implementation specification
+(section Function) accepts. The first synthesis gave 51,636 cells at 128 and
+48,671 at 112, and ``LFST_ENTRIES`` is therefore 112 (run record synth-1).
 
 Floorplan
 =========
@@ -228,10 +228,10 @@ wide, sized for 48% starting utilization.
      - 170 um
      - 175.230 um
 
-The first-synthesis column is the flow's own computation at
-``LFST_ENTRIES`` 112 (48,719 cells in all, run place-2). The outline was fixed
-at RTL freeze to these figures and now stands in ``flow/config.mk``
-(``MSU_CORE_WIDTH``, ``MSU_CORE_HEIGHT``):
+The first-synthesis column is the flow computation at ``LFST_ENTRIES`` 112
+(48,719 cells in all, run record place-2). The outline was fixed to these
+figures at RTL freeze and is set in ``flow/config.mk`` (``MSU_CORE_WIDTH``,
+``MSU_CORE_HEIGHT``):
 
 * core 116.802 x 175.230 um (2,163 sites by 649 rows), 20,467 um2
 * die 118.962 x 177.390 um, with a core inset of 1.08 um on every side
@@ -245,16 +245,16 @@ the frozen outline.
 Placement
 ---------
 
-Data flows from west to east. Micro-op k's pins sit at the same height on
-both long edges, micro-op 0 at the north end, so each micro-op's payload
-crosses straight in a band of 170 / 8 = 21 um.
+Data flows from west to east. The pins of micro-op k are at one height on
+both long edges, micro-op 0 at the north end, and its payload crosses
+straight in a band of 170 / 8 = 21 um.
 
 * The eight SRAMs stand in two rows, flush with the north and south core
   edges, in the western two thirds. Slots 0 and 1 are in the north row and
-  slots 2 and 3 in the south row. Each slot's store-set ID copy (mirrored,
+  slots 2 and 3 in the south row. The store-set ID copy of a slot (mirrored,
   pins east) faces its slice predictor copy (pins west) across a pin channel
   of about 8 um, which opens into the middle band. A pair is
-  8.36 + 8 + 8.36 = 24.7 um wide, so two pairs with a gap between them take
+  8.36 + 8 + 8.36 = 24.7 um wide, and two pairs with a gap between them take
   about 57 um of the 75 um.
 * The middle band, 170 - 2 x 42 = 86 um tall, holds the dispatch register and
   slot select at the west, the last-store table, set match and credit guard
@@ -264,15 +264,15 @@ crosses straight in a band of 170 / 8 = 21 um.
 * The ring node, ring registers and crossings sit in the south-east beside
   the south pins.
 
-The macros block M1 to M4, so the payload of micro-ops 0, 1, 6 and 7 crosses
-the macro rows on M6. Over one row that is 2 x 80 = 160 wires against about
-525 free M6 tracks in 42 um.
+Because the macros block M1 to M4, the payload of micro-ops 0, 1, 6 and 7
+crosses the macro rows on M6. Over one row that is 2 x 80 = 160 wires against
+about 525 free M6 tracks in 42 um.
 
 Pins
 ----
 
 Pins use M4 and M6 on the west and east edges, and M5 and M7 on the north and
-south edges, never on a reserved track.
+south edges. No pin is placed on a reserved track.
 
 .. list-table::
    :header-rows: 1
@@ -315,12 +315,12 @@ The ``core_clk`` tree starts at a root buffer in the centre of the core, fed
 from the west pin. Its trunk, from the root down to the last buffer level
 above the leaves, is routed on M6 and M7 off the reserved tracks, and the
 leaf nets on M2 to M5. The SRAM and register-file clock pins are leaves of the
-same register tree, so that the macros are skewed like the flops they talk
-to. Skew within ``core_clk`` must stay under 80 ps.
+same register tree, so that the macros see the same skew as the flops they
+exchange data with. Skew within ``core_clk`` must stay under 80 ps.
 
 Clock gates use ``ICGx1_ASAP7_75t_R`` behind ``msu_clock_gate``. One gate
-serves each payload stage of the delay line, and one each group of
-last-store entries. Every gate drives its registers itself, so that its
+serves each payload stage of the delay line, and one serves each group of
+last-store entries. Each gate drives its registers directly, so that its
 output is a leaf net and no short trunk net hangs below it.
 
 * Before the tree is built, a gate with more than 16 registers, or with
@@ -330,15 +330,15 @@ output is a leaf net and no short trunk net hangs below it.
   and test enable.
 * After the tree is built, the buffers below each gate are removed, and the
   gate moves to the net above its leaf buffer, where it takes the place of a
-  leaf buffer. Any latency balance for the branch goes ahead of the gate's
-  clock pin.
+  leaf buffer. Any latency balance for the branch is placed ahead of the
+  clock pin of the gate.
 * Each gate is sized by its register count (``ICGx2`` up to 4, ``ICGx4`` up
-  to 8, ``ICGx5`` up to 16), so that the clock slew at its registers stays
-  under the sign-off's 60 ps at the typical corner. ``ICGx1`` gave 121 ps on
-  12 registers in run eco-2.
+  to 8, ``ICGx5`` up to 16) to keep the clock slew at its registers under the
+  sign-off limit of 60 ps at the typical corner. ``ICGx1`` gave 121 ps on 12
+  registers in run eco-2.
 
-Port registers sit beside their pins, so their clock arrival stays close to
-the tree's mean as the sign-off requires of port paths.
+Port registers are placed beside their pins to keep their clock arrival close
+to the mean of the tree, as the sign-off requires of port paths.
 
 The ``ring_clk`` tree is local to the south-east and drives only the ring
 node, the ring registers and the ring side of the crossings.
@@ -373,21 +373,21 @@ tracks. The macros' M4 supply pins are joined by M5 straps over each macro.
      - 1.6
      - 10.88
 
-Every pitch is a whole number of reserved-track steps (0.32 um), so each
-stack lands on the same track between two reserved tracks. A stack is a
-single cut on each of V5, V6 and V7, about 28 ohm, since a wider array would
-reach a reserved M6 track inside the 1.6 um M8 strap. pdngen puts one stack
-in every gap between reserved tracks along a core-grid strap, five to a
-crossing, but only one per crossing in a macro grid, so ``flow/post_pdn.tcl``
+Every pitch is a whole number of reserved-track steps (0.32 um), which puts
+each stack on the same track between two reserved tracks. A stack is a
+single cut on each of V5, V6 and V7 (about 28 ohm), because a wider array
+would reach a reserved M6 track inside the 1.6 um M8 strap. pdngen places one
+stack in every gap between reserved tracks along a core-grid strap, five to a
+crossing, but only one per crossing in a macro grid. ``flow/post_pdn.tcl``
 copies the rest. The register files need the dense straps because each draws
 about 7 mA on 6.08 um in the workload, more than an SRAM (5 mA on 8.36 um).
-M8 carries no signals, so its straps cost no routing.
+M8 carries no signals, and its straps cost no routing.
 
 Static IR drop must stay under 3% per rail at the typical corner, which is
-21 mV of the 0.7 V supply. Drops add across levels, so the block's own grid,
-from its M9 pins to the cells, must leave most of that budget to the chip's
-grid above it. We give the block 8 mV, and the chip's grid from its bumps to
-the block's pins the other 13 mV.
+21 mV of the 0.7 V supply. Drops add across levels, and the grid of the
+block, from its M9 pins to the cells, must leave most of that budget to the
+chip grid above it. We give the block 8 mV, and the chip grid from its bumps
+to the block pins the other 13 mV.
 
 .. list-table::
    :header-rows: 1
@@ -406,23 +406,23 @@ the block's pins the other 13 mV.
      - 21
      -
 
-The measured drop is from the sign-off of run route-3 on the routed block,
-with the macros' typical-only views, so it is an estimate. The worst nodes
-are the clock buffers of two macros at the north edge, and both rails stay
-inside the block's share (0.89% and 0.94% of the supply). Run eco-2 had read
-8.2 mV on VDD at the same place, 0.2 mV over the share, and run pdn-1 had
-estimated 7.5 mV on the eco-1 routing. The macros draw
+The measured drop is an estimate, because it comes from the sign-off of run
+route-3 on the routed block with the typical-only views of the macros. The
+worst nodes are the clock buffers of two macros at the north edge, and both
+rails stay inside the share of the block (0.89% and 0.94% of the supply). Run
+eco-2 had read 8.2 mV on VDD at the same place, 0.2 mV over the share, and
+run pdn-1 had estimated 7.5 mV on the eco-1 routing. The macros draw
 8 x 3.49 + 4 x 4.94 = 47.7 mW of the 75.2 mW that run route-3 reported for
 the workload.
 
 Manufacturability rules
 =======================
 
-The rules are applied at run time by a flow script to a copy of the kit's
-views under ``build/``, and only tighten them.
+A flow script applies these rules at run time to a copy of the kit views
+under ``build/``. The rules only tighten the kit.
 
-* Every fifth track of M6 and M7, evenly spaced, is blocked for the block's
-  own wires and pins, and left to the core's routes over the block.
+* Every fifth track of M6 and M7, evenly spaced, is blocked for the wires and
+  pins of the block and left to the core routes over the block.
 * Clock trunks route on M6 and M7 and clock leaves on M2 to M5.
 * Cells with six or more signal pins get one site of padding on each side,
   held through routing.
@@ -436,7 +436,7 @@ Cycle 3
 
 The loop is budgeted at the SS corner (0.63 V, 100 C) with the LVT scan flop
 ``SDFHx1_ASAP7_75t_L``. The setup and clock-to-Q figures are mid-table values
-from the kit's Liberty, and the uncommon clock path is an estimate until the
+from the Liberty of the kit. The uncommon clock path is an estimate until the
 tree is built.
 
 .. list-table::
@@ -465,27 +465,27 @@ tree is built.
 A first estimate of the plain RVT chain (set-ID fanout, 128-way select, read
 tree, set match, source choice, guard lookup, broadcast, write mux and reset
 gate) came to 1,280 ps of data path, which misses by 164 ps. The loop as
-planned removes the guard's compare and the count update from the chain,
-and uses LVT.
+planned removes the guard compare and the count update from the chain, and
+uses LVT.
 
 SRAM stages
 -----------
 
 The SRAM model gives 218 ps from clock to read data and 50 ps of setup and
-hold on its inputs, typical only. The sign-off derates a typical-only
-instance by 10%, so we plan 240 ps of read delay into cycle 2 and 55 ps of
-setup out of cycle 1. Both leave more than 800 ps for logic. The 55 ps hold
-at every SRAM and register-file input needs hold buffers at the fast corner,
-which we expect on every address, data and enable pin. These figures are
-estimates.
+hold on its inputs, typical only. Because the sign-off derates a
+typical-only instance by 10%, we plan 240 ps of read delay into cycle 2 and
+55 ps of setup out of cycle 1. Both leave more than 800 ps for logic. The
+55 ps hold at every SRAM and register-file input needs hold buffers at the
+fast corner, and we expect them on every address, data and enable pin. These
+figures are estimates.
 
 Port budgets
 ------------
 
-The external delays are the Brayer-MSU block implementation specification's
-(Floorplan and interfaces) and count from the mean clock arrival at the port
-registers. The internal budget is the period less the setup uncertainty and
-the external delay.
+The external delays are taken from the Brayer-MSU block implementation
+specification (section Floorplan and interfaces) and count from the mean
+clock arrival at the port registers. The internal budget is the period less
+the setup uncertainty and the external delay.
 
 .. list-table::
    :header-rows: 1
@@ -525,8 +525,8 @@ the external delay.
 In functional mode the scan ports are held to the tightest side budgets
 (625 ps in, 680 ps out). In shift mode every port has 4 ns on a 10 ns clock.
 The east output is the tightest. After 5% derate and 65 ps of clock-to-Q it
-leaves about 440 ps for the output buffer and the wire, so the output
-registers sit within a few micrometres of the east edge.
+leaves about 440 ps for the output buffer and the wire, and the output
+registers are therefore placed within a few micrometres of the east edge.
 
 Crossings
 ---------
@@ -534,8 +534,8 @@ Crossings
 The configuration bundle and the counter snapshot are held stable from the
 request until the receiving side has captured them, and the request and
 acknowledge pass two-flop synchronizers. Their data paths are therefore
-bounded by ``set_max_delay`` of one core period (1.25 ns) with
-``set_false_path -hold``, each with its reason in the constraints.
+constrained by ``set_max_delay`` of one core period (1.25 ns) with
+``set_false_path -hold``, and the constraints give the reason for each.
 
 Vt plan
 =======
@@ -545,38 +545,37 @@ Vt plan
 * SLVT only where placed timing needs it, at most 25% of the cells.
 
 After the detailed route, the extracted cycle-3 loop missed setup by 36.2 ps
-(run route-1), about 42 ps more than the global-route estimate. The ECO stage
-(``flow/eco.tcl``) mends this on the routed database. Each logic cell on a
-path under a 10 ps margin takes its SLVT flavour, which has the same
-footprint and pins, so no wire or cell moves. Registers and clock drivers keep
-their flavour. In run eco-1 this took 54 cells and gave +16.2 ps, with 10.0%
-SLVT in all.
+(run record route-1), about 42 ps more than the global-route estimate. The
+ECO stage (``flow/eco.tcl``) repairs this on the routed database. Each logic
+cell on a path under a 10 ps margin is swapped to its SLVT flavour. The SLVT
+cell has the same footprint and pins, and no wire or cell moves. Registers
+and clock drivers keep their flavour. In run eco-1 this swapped 54 cells and
+gave +16.2 ps, with 10.0% SLVT in all.
 
 Scan
 ====
 
-Scan is full. Every flop is the scan flop ``SDFH`` (x1 to x4), whose only
-output is QN, so every stage inverts and a chain's shift data alternates in
-polarity. The platform marks ``SDF*`` and ``ICG*`` as don't-use, and the flow
-lifts that for ``SDFH`` and ``ICGx1`` only.
+The design uses full scan. Every flop is the scan flop ``SDFH`` (x1 to x4).
+Its only output is QN, and the shift data of a chain therefore alternates in
+polarity from stage to stage. The platform marks ``SDF*`` and ``ICG*`` as
+don't-use, and the flow lifts that for ``SDFH`` and ``ICGx1`` only.
 
-* Eight chains on ``core_clk`` (``scan_in[7:0]`` to ``scan_out[7:0]``) and one
-  on ``ring_clk`` (``scan_in[8]`` to ``scan_out[8]``), so no chain crosses a
-  clock domain.
+* There are eight chains on ``core_clk`` (``scan_in[7:0]`` to
+  ``scan_out[7:0]``) and one on ``ring_clk`` (``scan_in[8]`` to
+  ``scan_out[8]``), and no chain crosses a clock domain.
 * The chains are stitched after global placement, in placement order, and
   balanced to about 880 flops each on ``core_clk``. Once the clock tree is
   built, each chain is stitched again so that the flops of one leaf net
   follow one another, because a link between two leaf nets sees their skew.
-  Each link that still joins two leaf nets gets a delay cell
-  (``HB4xp67``) at once, because the only hold miss of run eco-2 was such a
-  link, which lost 14.8 ps from global route to the extracted layout. The
-  chain report that the scan shift check reads is written again with the new
-  order.
-* Every ``scan_in`` and ``scan_out`` port has its own buffer at its pin. The
-  RTL ties ``scan_out`` low and reads no ``scan_in``, so the flow's port
-  buffering gives them none.
-* Every clock gate takes ``scan_en`` on its test enable, so every gated clock
-  runs during shift.
+  Each link that still joins two leaf nets gets a delay cell (``HB4xp67``)
+  at once. The only hold miss of run eco-2 was such a link, which lost
+  14.8 ps from global route to the extracted layout. The chain report that
+  the scan shift check reads is written again with the new order.
+* Each ``scan_in`` and ``scan_out`` port has a buffer at its pin. The port
+  buffering of the flow adds none, because the RTL ties ``scan_out`` low and
+  reads no ``scan_in``.
+* Every clock gate takes ``scan_en`` on its test enable, so that all gated
+  clocks run during shift.
 * In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. One load of
   the longest chain takes 878 x 10 ns = 8.8 us.
 * The macros are not in the chains.
@@ -585,15 +584,15 @@ Flow stages
 ===========
 
 ``make layout`` runs the stages synth, floorplan, place, cts, grt, route,
-final and eco in order, each from the database that the stage before saved.
-A stage is keyed on the content of what it reads, not on file dates, so a
-fresh checkout with a kept ``build/`` reruns only the stages whose inputs
-changed and every stage after them. ``flow/stage_key.py`` computes a SHA-256
+final and eco in order, each from the database saved by the stage before. A
+stage is keyed on the content of its inputs, not on file dates. A fresh
+checkout with a kept ``build/`` therefore reruns only the stages whose inputs
+changed and the stages after them. ``flow/stage_key.py`` computes a SHA-256
 key for each stage from the following.
 
-* The content of its input files. The hook scripts are the ones that the
-  stage's variables in ``flow/config.mk`` name, and every file that they
-  source is added.
+* The content of its input files. These include the hook scripts named by
+  the variables of the stage in ``flow/config.mk`` and every file that they
+  source.
 * Its command line, with the paths of the checkout, the work folder and ORFS
   written as variable names, so a checkout in another folder keeps its keys.
 * The key of the stage before.
@@ -605,7 +604,7 @@ key for each stage from the following.
 A stage runs when its key differs from the one stored in ``build/flow/keys``
 or when one of its results is missing. Otherwise it prints one line saying
 that it is up to date. The key is stored only after the stage succeeds. A
-stage that runs first removes the keys of every later stage, because a rerun
+stage that runs first removes the keys of all later stages, because a rerun
 can give another database from the same inputs. A missing input stops the
 stage with an error.
 
@@ -621,10 +620,10 @@ Verification
 
 The specification (Brayer-MSU interface) and the reference model come
 before the RTL. The reference model (``model/msu_model.sv``) is a
-cycle-based SystemVerilog model of the specification that the testbench runs
+cycle-based SystemVerilog model of the specification. The testbench runs it
 beside the design, and it gives the expected outputs and the workload
-figures. The self-checking testbench is written from the
-specification by someone other than the RTL's author. Its runs are:
+figures. The self-checking testbench is written from the specification,
+independently of the RTL. Its runs are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -658,8 +657,8 @@ specification by someone other than the RTL's author. Its runs are:
        input as the next unit's, so one frame passes the unit as two
        neighbours in a chain
 
-The testbench holds one instance of the design, so a chain of two real units
-is not simulated. The ``ring`` run stands for it.
+The testbench holds one instance of the design and does not simulate a chain
+of two real units. The ``ring`` run stands in for it.
 
 Two Murphi models, run by ``make model`` with rumur outside CI, come before
 the RTL of training and steering. Each runs at the smallest sizes at which
@@ -672,10 +671,10 @@ requests collide, and checks ownership, data, order and deadlock.
   training bubbles, last-store writes and invalidations, the age check, and
   the credit counts with the guard and input gate.
 
-What they find and what their writer had to decide goes into
-the Brayer-MSU interface, and each counterexample becomes a testbench case. A
-model that runs past five minutes is cut down, and its notes say what it
-leaves out.
+Their findings, and the decisions that they force, go into the Brayer-MSU
+interface, and each counterexample becomes a testbench case. A model that
+runs past five minutes is cut down, and its notes (Protocol models) say what
+it leaves out.
 
 The sign-off command runs the following checks of function.
 
@@ -685,13 +684,13 @@ The sign-off command runs the following checks of function.
 * Line and branch coverage, from RTL freeze on.
 * Equivalence and the crossing check.
 
-Our own scripts add the following.
+Our scripts add the following.
 
 * A scan shift simulation through every chain.
 * A short four-state simulation in which no control output is unknown after
   reset.
 * The elaboration check on ``CLUSTER_CREDITS``, seen to fail once with 32.
-* Each target that the sign-off command does not measure.
+* A check of each target that the sign-off command does not measure.
 
 Hierarchy
 =========
