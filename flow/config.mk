@@ -82,9 +82,9 @@ export SETUP_SLACK_MARGIN = 50
 export HOLD_SLACK_MARGIN  = 15
 export TNS_END_PERCENT    = 100
 
-# Slew repair aims 20% under the limits. Repair at global route fixes slew by
-# its own estimate, and in route-3 one register output net (five pins) came
-# out at up to 344 ps on the extracted layout, against the 320 ps limit.
+# Slew repair aims 20% under the limits, and 35% at global route (flow.mk).
+# In route-3 one register output net (five pins) came out at up to 344 ps on
+# the extracted layout, against the 320 ps limit.
 export SLEW_MARGIN = 20
 
 # CLOCK TREE

@@ -57,11 +57,15 @@ MSU_ECO = $(MSU_LATE) \
 # so a target-specific value would key and run the stage inconsistently.
 MSU_RUN_synth     = $(MSU_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 MSU_RUN_floorplan = $(MSU_ORFS) do-floorplan
-MSU_RUN_place     = $(MSU_ORFS) do-place
+# Repair at placement runs under the fanout limit of flow/resize.tcl.
+MSU_RUN_place     = $(MSU_ORFS) PRE_RESIZE_TCL=$(MSU_ROOT)/flow/resize.tcl do-place
 MSU_RUN_cts       = $(MSU_LATE) do-cts
 
 # Global route alone, to judge overflow and timing before detailed routing.
-MSU_RUN_grt   = $(MSU_LATE) do-5_1_grt
+# Slew repair here aims 35% under the limits. In route-5 the load pins of
+# net6163 reached 335 ps at FF once routed, 1.46 times their worst slew on
+# the global routes (229 ps), where a 20% margin allows 1.25.
+MSU_RUN_grt   = $(MSU_LATE) SLEW_MARGIN=35 do-5_1_grt
 # The detailed router takes twelve threads, since nothing else of the flow
 # runs beside it.
 MSU_RUN_route = $(MSU_LATE) NUM_CORES=12 do-5_2_route
@@ -106,6 +110,7 @@ MSU_STAGE_CHAIN = $(MSU_DRY_RUN) --session $(MSU_SESSION) \
 	  --config-input PRE_FLOORPLAN_TCL POST_FLOORPLAN_TCL MACRO_PLACEMENT_TCL PDN_TCL POST_PDN_TCL \
 	  --result $(addprefix $(MSU_RESULTS)/,2_floorplan.odb 2_floorplan.sdc) \
 	--stage place $(call msu_setting,$(MSU_RUN_place)) \
+	  --input $(MSU_ROOT)/flow/resize.tcl \
 	  --config-input POST_GLOBAL_PLACE_TCL PRE_DETAIL_PLACE_TCL PRE_REPAIR_TIMING_POST_PLACE_TCL \
 	  --result $(addprefix $(MSU_RESULTS)/,3_place.odb 3_place.sdc) \
 	--stage cts $(call msu_setting,$(MSU_RUN_cts)) \
