@@ -155,3 +155,28 @@ check and the hand-off views had not ended when this record was written.
 
 No release is declared: the block is not signed off, with the FF slew of
 net6163 and the clock layers open.
+
+Third build: route-5 again, SIGNOFF OPEN
+----------------------------------------
+
+The two FF slew rows had not changed the verdict, because their keys lacked
+the configuration's name: signoff reads ``NAME:CHECK:ITEM``, and a key
+without a colon is a project's own row. Keyed as
+``brayer_msu:electrical:slew/func/FF`` (commit d77daac), they apply.
+
+``make signoff SIGNOFF_CORES=12`` in a clean clone of d77daac with an empty
+``build/`` (on a faster machine than before) repeated route-5 key for key
+(place a293be9d8a24, cts 46cd0442479f, grt 623f7aa82d30) and figure for
+figure. Synthesis to the ECO's GDS took 51 minutes, the detailed route 28::
+
+    6_final: slow setup wns 22.1  hold wns 34.9 | fast hold wns 10.0 (ps), 52,694 cells
+    OPEN  electrical   11 of 13 items passed
+    SIGNOFF OPEN brayer_msu (not signed off): 27 passed; open: electrical
+
+Own checks: floorplan, scan shift (nine chains), the four-state reset check,
+the check cases and the hand-off read-back (12 of 12) pass; the layout
+checks fail only on the listed clock layers (9 leaf shapes, 50 trunk nets;
+skew 45.0 ps).
+
+This build stands as the fallback. The slew itself was then fixed before
+routing in route-6 (run record route-6).

@@ -223,3 +223,33 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 0 router violations at route; drc and lvs pass
      - 52,694 cells
      - `release-1.0 <release-1.0.rst>`_
+   * - release-1.0 (third)
+     - 22a2cc2 (flow d77daac from empty)
+     - ``make signoff`` from an empty build: every stage key equal to
+       route-5's through the ECO, the same figures; the FF slew rows now
+       keyed ``brayer_msu:electrical:ITEM``; SIGNOFF OPEN on ``electrical``
+       (slew of net6163 at FF, listed); own checks pass but the listed clock
+       layers; synthesis to GDS 51 min
+     - +22.1
+     - 0
+     - +34.9 (SS), +10.0 (FF)
+     - 0 at global route
+     - 0 router violations; drc and lvs pass
+     - 7,322 cell area, 52,694 cells
+     - `release-1.0 <release-1.0.rst>`_
+   * - route-6
+     - 22a2cc2 (branch of d77daac: synthesis and floorplan taken from
+       release-1.0 (third), then the flow of 453b340 from placement)
+     - ``make signoff``: fanout limit 64 at placement repair, slew repair
+       35% under the limits at global route; detailed route 30 min;
+       worst slew 275 ps at FF (route-5: 335 ps); 27 checks pass, and
+       ``electrical`` failed only on the two FF slew rows left with
+       nothing under them (removed); own checks pass but the listed clock
+       layers (6 leaf shapes, 64 trunk nets); skew 42.9 ps
+     - +24.5
+     - 0
+     - +28.7 (SS), +8.9 (FF)
+     - 0 at global route
+     - 0 router violations after 8 passes; drc and lvs pass
+     - 7,372 cell area, 52,867 cells
+     - `route-6 <route-6.rst>`_
