@@ -121,25 +121,26 @@ lost label on views written from its final database before the ECO. On those
 views (``make handoff MSU_RUN_NAME=route-3-before-eco``) all 12 items pass,
 and the read-back gives setup +40.3 ps and hold +32.4 ps at SS and -3.6 ps at
 FF, as sign-off's slack check does on that database. Each read-back reports
-233 drivers without parasitics in the SPEF. The check prints this count and
-does not judge it. In route-3's views (``report_parasitic_annotation
--report_unannotated`` in OpenSTA on the netlist and the slow SPEF) they are
-the outputs of the 141 dummy loads that the tree builder adds
-(``clkload*``), which connect to nothing, and 92 read-data outputs of the
+drivers without parasitics in the SPEF (225 on the release views). The check
+prints this count and does not judge it. On the release views
+(``report_parasitic_annotation -report_unannotated`` in OpenSTA on the
+netlist and the slow SPEF) they are the outputs of the 133 dummy loads that
+the tree builder adds (``clkload*``), which connect to nothing, and 92
+read-data outputs of the
 register files, bits 23 to 45 of each of the four banks, whose nets have no
 load. The training sequencer (``rtl/msu_train_sequencer.sv``) reads only the
 load tag and the PC field of an in-flight entry, so the prediction fields
 that result assembly writes there are never read. Neither group has a wire
 to annotate.
 
-The views handed over now were made by ``make signoff`` of run route-3 at
-commit daaa689 (``make handoff MSU_RUN_NAME=route-3``), from the database that
-signed off. ``make handoff-check`` passes all 12 items on them, and the
-read-back gives setup +40.3 ps and hold +32.4 ps at SS and +1.8 ps at FF, as
-sign-off does. Their manifest says "with uncommitted changes": the only such
-change was ``runs/signoff.csv``, which the sign-off run of ``make signoff``
-writes before the views are made, and the manifest now leaves that file out
-of the test.
+The views handed over now come from the release build, release-1.0:
+``make signoff`` from an empty build in a clean checkout of commit 453b340,
+then ``make handoff MSU_RUN_NAME=release-1.0`` on its database, which signed
+off (``SIGNOFF PASS``). ``make handoff-check`` passes all 12 items on them, and
+the read-back gives setup +24.5 ps and hold +28.7 ps at SS and +8.9 ps at FF,
+as sign-off does. The manifest leaves ``runs/signoff.csv`` out of its test
+for uncommitted changes, because the sign-off run of ``make signoff`` writes
+that file before the views are made.
 
 Outline, pins and abstract
 ==========================
@@ -286,9 +287,10 @@ configuration bundle and the counter snapshot are held stable under a
 request and acknowledge handshake while the other side captures them.
 
 The insertion delay of ``core_clk`` from its pin to the port registers is
-322 ps on average at the slow corner, 236 ps at the typical and 188 ps at the
-fast one, and the latest port register is clocked 30.5 ps after that mean at
-the slow corner (sign-off of run route-3). The timing models carry
+316 ps on average at the slow corner, 231 ps at the typical and 184 ps at the
+fast one. Every port register is clocked within 17.7 ps of that mean at the
+slow corner, and the farthest (``steer_uop[576]``) 17.7 ps before it
+(sign-off of release-1.0). The timing models carry
 it as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
 ``core_clk`` pin, and the layout check (``checks/check_layout.py``, skew)
 prints the mean, earliest and latest register arrival at the slow corner.
@@ -378,13 +380,13 @@ except in the timing models, which have no driving cell.
      - 4,000, held at 1
 
 The output registers sit within a few micrometres of the east edge, because
-the east output has the tightest budget. In run route-3 every port meets its
-budget in mode func. The worst output path has +300.5 ps of setup slack at
-the slow corner (``scan_out[1]``) and +35.1 ps of hold slack at the fast one
-(``steer_uop[397]``). The worst input path has +111.3 ps of setup slack at
-the slow corner (``core_rst_n`` to the enable of a clock gate of the result
-stage) and +8.9 ps of hold slack at the fast one (``scan_in[3]`` to the scan
-input of its first flop).
+the east output has the tightest budget. In release-1.0 every port meets its
+budget in mode func. By sign-off, the worst output path has +306.9 ps of
+setup slack at the slow corner (``steer_uop[240]``) and +38.5 ps of hold
+slack at the fast one (``steer_uop[559]``). The worst input paths, read in
+OpenSTA on the hand-off netlist, SPEF and func SDC, have +133.4 ps of setup
+slack at the slow corner (``core_rst_n`` to the clear timer) and +12.2 ps of
+hold slack at the fast one (``disp_uop[299]`` to its dispatch register).
 
 Resets and obligations of the environment
 =========================================
@@ -465,7 +467,7 @@ Scan is full. Every flop is the scan flop ``SDFH`` (x1 to x4), whose only
 output is QN, so every stage inverts. A chain of odd length has an inverter
 ahead of ``scan_out``, so each chain passes its input unchanged after its
 length in shift cycles. The macros are not in the chains. The lengths below
-are those of run route-3, where ``make scan-shift`` passed all nine chains.
+are those of release-1.0, where ``make scan-shift`` passed all nine chains.
 
 .. list-table::
    :header-rows: 1
@@ -541,16 +543,18 @@ pins.
      - not in this block
    * - block grid, M9 pins to the worst cell or macro pin
      - 8
-     - 6.26 (0.89%)
-     - 6.55 (0.94%)
+     - 6.58 (0.94%)
+     - 7.05 (1.01%)
    * - total per rail
      - 21
      -
      -
 
-The drops are those of run route-3, at the macro clock buffers on the north
-edge. The power of the block is 75.2 mW at the typical corner, 47.7 mW of it
-in the macros and 13.5 mW in the clock tree (run route-3). Sign-off takes its activity from
+The drops are those of release-1.0, each at a macro clock buffer (VDD at
+``clkbuf_macro_6`` on the south edge, VSS at ``clkbuf_macro_3`` in the
+north-east). The power of the block is 68.7 mW at the typical corner, 47.7 mW
+of it in the macros and 7.3 mW in the clock network (release-1.0). Sign-off
+takes its activity from
 the ``workload`` run of the testbench (``signoff/brayer_msu.toml``,
 ``[power] workload = "test=workload"``). In that run rename offers a group
 in each cycle with 95% of the micro-ops valid, 30% of them loads and 20%
@@ -562,24 +566,26 @@ an estimate.
 Known limits and open items
 ===========================
 
-The block is not signed off. ``signoff`` passes (``SIGNOFF PASS``, run
-route-3), but the project's clock-layer check fails. The items below remain,
-and every open one stands in ``signoff/pending``.
+``signoff`` passes on the release database (``SIGNOFF PASS``, release-1.0),
+but the project's clock-layer check fails, so the block is not signed off.
+The items below remain, and the open one stands in ``signoff/pending``.
 
-- The project's clock-layer check fails: 225 leaf clock shapes lie on M6 and
-  M7, first at the cloned clock gates of the update queue, and 169 trunk nets
-  have lower-layer jogs over 1 um (route-3). No wire of the block lies on a
-  reserved track.
-- Hold at the fast corner has +1.8 ps on the register-file data inputs after
-  the ECO; flat timing at the level of the core may read a few picoseconds
-  less.
+- The project's clock-layer check fails: 6 leaf clock shapes lie on M6,
+  at a cloned clock gate of the update queue, and 64 trunk nets have
+  lower-layer jogs over 1 um (release-1.0). The best trunk figure of any
+  run is 42 (route-2). No wire of the block lies on a reserved track, and
+  the skew target holds (42.9 ps by the project's check, 52.1 ps by
+  sign-off).
+- Hold at the fast corner has +8.9 ps (``u_stage2`` to ``u_stage3``), and
+  +12.2 ps on the inputs. Flat timing at the level of the core may read a
+  few picoseconds less.
 - Timing through the macros, power and IR drop rest on typical-only macro
   views and are estimates.
 - The sign-off DRC deck ran on 44 of the die's 216 windows, and the open
   channels of the abstract over the reserved tracks have not been tried by a
   router at the level of the core.
-- Each SPEF read-back reports 233 drivers without parasitics: 141 tree dummy
+- Each SPEF read-back reports 225 drivers without parasitics: 133 tree dummy
   loads and 92 unread register-file outputs, none with a wire (see Views).
   Bits 23 to 45 of each in-flight entry (predicted store tag and valid,
-  store-set ID and valid, cluster, forward hint) are written and never read;
-  the RTL is left as the plan laid it out.
+  store-set ID and valid, cluster, forward hint) are written and never read.
+  The RTL is left as the plan laid it out.

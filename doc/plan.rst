@@ -552,6 +552,27 @@ cell has the same footprint and pins, and no wire or cell moves. Registers
 and clock drivers keep their flavour. In run eco-1 this swapped 54 cells and
 gave +16.2 ps, with 10.0% SLVT in all.
 
+Repair margins
+==============
+
+The repair steps of the flow aim under the limits by margins taken from
+routed runs, because their parasitics are estimates.
+
+* Setup repair keeps 50 ps of margin and hold repair 15 ps. In run record
+  route-1 the high-fanout nets of the cycle-3 loop came out 30 to 37% more
+  resistive after detailed routing than on the global routes, and setup fell
+  by up to 45.5 ps, while hold moved by at most 14 ps.
+* Slew repair aims 20% under the limits at placement and 35% at global
+  route. In route-5 the far pins of one 85-load net reached 335 ps at FF
+  once routed, 1.46 times their slew on the global routes (229 ps). A 20%
+  margin allows a ratio of 1.25 and 35% allows 1.54.
+* Repair at placement splits every net of more than 64 loads, which takes
+  in the two nets that missed in route-5 (80 and 85 loads) and leaves the
+  53-load nets of the cycle-3 loop whole.
+
+With these margins the worst signal slew of the release build is 282 ps at
+SS and 275 ps at FF, against 320 ps (run record release-1.0).
+
 Scan
 ====
 

@@ -1,5 +1,13 @@
-release-1.0: the candidate run for release 1.0
-==============================================
+release-1.0: the builds for release 1.0
+=======================================
+
+Release 1.0 rests on the last build of this record (section Release build):
+``make signoff`` from an empty build at commit 453b340, SIGNOFF PASS, with
+the clock-layer check still listed. The sections before it are the
+earlier attempts, in order.
+
+First build
+-----------
 
 ``make signoff MSU_RUN_NAME=release-1.0 SIGNOFF_CORES=6`` in a clean clone
 with an empty ``build/``. It began at 03:06 at commit a0d8ac8. Before its ECO
@@ -180,3 +188,71 @@ skew 45.0 ps).
 
 This build stands as the fallback. The slew itself was then fixed before
 routing in route-6 (run record route-6).
+
+Release build: SIGNOFF PASS
+---------------------------
+
+``make signoff SIGNOFF_CORES=12`` in a clean clone of commit 453b340 (the
+route-6 flow) with an empty ``build/``, started at 20:20. Every stage ran
+from nothing and repeated route-6 figure for figure::
+
+    5_1_grt: slow setup wns 50.7  hold wns 37.5 | fast hold wns 15.0 (ps), 52,867 cells
+    DRT violations by pass: 16,472, 2,647, 1,985, 81, 13, 11, 11, 0
+    detailed route: 27 min 46 s at 12 threads, peak 27.9 GB
+    6_final: slow setup wns 24.5  hold wns 31.1 | fast hold wns 8.9 (ps), 52,867 cells
+    FLW-0999 ECO: 0 pins over 300 ps, 0 drivers moved to a faster flavour for slew
+    SIGNOFF PASS brayer_msu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Synthesis to the ECO's GDS took 55 minutes and ``signoff run --record``
+12 more. All 98 sign-off figures equal route-6's but the bench's own run
+time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - release-1.0
+   * - setup (SS)
+     - +24.5 ps (``u_store_set_table.ssid_q[7]`` to a last-store entry)
+   * - hold (SS, TT, FF)
+     - +28.7, +18.9, +8.9 ps
+   * - worst signal slew (SS, FF)
+     - 282 ps, 275 ps (limit 320)
+   * - clock skew, port skew, clock slew (TT)
+     - 52.1 ps, 27.1 ps, 36.1 ps
+   * - IR drop VDD, VSS (estimate)
+     - 0.94%, 1.01%
+   * - power at TT (estimate)
+     - 68.7 mW, 47.7 mW of it in the macros
+   * - router violations, drc, lvs
+     - 0, pass (44 of 216 windows, stock rules aside), pass
+
+.. image:: release-1.0.png
+   :width: 320
+   :alt: release-1.0 routed
+
+``make signoff`` ended with exit status 1 at 21:44 (1 h 24 min in all),
+because of the one listed own check. Own checks on the release database::
+
+    check_floorplan: 70 passed, 0 failed
+    check_layout: 8 passed, 2 failed     (the listed clock layers: 6 leaf shapes on M6, 64 trunk nets; skew 42.9 ps)
+    scan_shift: 9 passed, 0 failed       (chains of 877, 878 and 207 flops)
+    xprop_reset: 9 passed, 0 failed
+    check_handoff: 12 passed, 0 failed
+    check cases (floorplan, layout, ECO route, hand-off): every spoiled copy fails as it must
+
+Then, on the same build::
+
+    signoff run signoff/brayer_msu.toml -j 8 --release --out build/signoff/release
+    SIGNOFF PASS brayer_msu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ``record`` check compares the figures with ``runs/signoff.csv`` under
+``--release``, and that file now holds this build's figures.
+``make handoff MSU_RUN_NAME=release-1.0`` wrote the views (manifest: run
+release-1.0, commit 453b340, no uncommitted changes), and ``make
+handoff-check`` passes all 12 items on them (setup +24.5 ps, hold +28.7 ps at
+SS and +8.9 ps at FF, 225 drivers without parasitics, all without a wire).
+
+Release 1.0 is declared on these figures. ``signoff`` passes, but the block
+is not signed off under the project's own definition while the clock-layer
+check stays listed in ``signoff/pending`` after three attempts.

@@ -253,3 +253,16 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 0 router violations after 8 passes; drc and lvs pass
      - 7,372 cell area, 52,867 cells
      - `route-6 <route-6.rst>`_
+   * - release-1.0 (release build)
+     - 22a2cc2 (flow 453b340 from empty)
+     - ``make signoff`` from an empty build in a clean clone, 1 h 24 min;
+       every figure equal to route-6; SIGNOFF PASS, then ``signoff run
+       --release`` SIGNOFF PASS (29 checks); own checks pass but the listed
+       clock layers (6 leaf shapes, 64 trunk nets); hand-off views 12 of 12
+     - +24.5
+     - 0
+     - +28.7 (SS), +8.9 (FF)
+     - 0 at global route
+     - 0 router violations after 8 passes; drc and lvs pass
+     - 7,372 cell area, 52,867 cells
+     - `release-1.0 <release-1.0.rst>`_

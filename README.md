@@ -10,84 +10,75 @@ is one flat level, `brayer_msu`, in the ASAP7 kit at 800 MHz, with twelve
 macros: eight `fakeram7_256x32` (store-set ID table and slice predictor, four
 copies each) and four `fakeregfile_32x46` (in-flight load table).
 
-<img src="runs/route-5.png" width="240" alt="brayer_msu routed">
+<img src="runs/release-1.0.png" width="240" alt="brayer_msu routed, release 1.0">
 
-*The routed block (run route-5), drawn
-for reading: macros in grey, M6 and M7 wiring in blue, the clock trunk in red.
-SRAM pairs stand along the north and south edges, the in-flight load table in
-the north-east.*
+*The routed block of release 1.0, drawn for reading: macros in grey, M6 and
+M7 wiring in blue, the clock trunk in red. SRAM pairs stand along the north
+and south edges, the in-flight load table in the north-east.*
 
 ## Status
 
-Not signed off. `signoff` has given SIGNOFF PASS at `brayer_msu` (lock
-included) on route-3 and route-4, but no run has yet passed both `signoff`
-and every own check but the listed clock layers.
+**Release 1.0.** The figures below come from the release build, release-1.0:
+`make signoff` from an empty `build/` in a clean checkout of commit 453b340,
+then `signoff run --release` on that build
+([runs/release-1.0.rst](runs/release-1.0.rst)).
 
-- **route-5** (clock gates in groups of 16 behind their own buffers) meets
-  the skew target: 45.0 ps (route-4: 90.6 ps), with 9 leaf clock shapes on
-  M6 and M7, the fewest of any run. Its sign-off failed on `electrical`
-  only: 26 load pins of one net reach 335 ps of slew at FF against 320 ps,
-  because the wire of that 85-load net, not its SLVT driver, sets the slew
-  ([runs/route-5.rst](runs/route-5.rst)).
-- **release-1.0**, the candidate for release, is `make signoff` from an
-  empty `build/` in a clean checkout. Through the final report it repeats
-  route-5 key for key. Its first ECO gave the far loads of two nets a buffer
-  of their own and mended the slew, but its whole-block detailed route
-  opened `core_clk` at its port. Routing the two nets with every other net
-  held (flow/eco_route.tcl) first stopped on the held nets' route guides
-  (DRT-0218), then stayed at 38 router violations through 16 passes of
-  12 to 18 minutes each ([runs/release-1.0.rst](runs/release-1.0.rst)).
-  After these three attempts the far-load buffers are off by default and
-  the FF slew of net6163 (26 pins at 335 ps, limit 320, route-5) is listed
-  in [signoff/pending](signoff/pending). `make signoff` at commit 4008250
-  then gave SIGNOFF FAIL on `electrical` only (that slew), with setup
-  +22.1 ps, hold +10.0 ps at FF and skew 52.3 ps; the pending rows do not
-  change the verdict.
-- **route-4** passed `signoff` from an empty build in about four hours,
-  but missed the skew (90.6 ps). **route-3** passes `signoff` and every own
-  check but the clock layers; the hand-off views now in the integration
-  notes come from it.
-- Open items in [signoff/pending](signoff/pending), each listed after
-  three attempts: the clock layers (best: 9 leaf shapes on M6 and M7 in
-  route-5, 42 trunk nets with long jogs in route-2) and the FF slew of
-  net6163 (best: route-5, 335 ps against 320 ps).
-- No release yet: release 1.0 is not declared, since the block is not
-  signed off (FF slew of net6163, clock layers).
+- `signoff` gives **SIGNOFF PASS** at `brayer_msu` (lock included), with
+  setup +24.5 ps at SS and hold +8.9 ps at FF on the extracted layout.
+- **The block is not signed off**, because one of the project's own checks
+  still fails and is listed in [signoff/pending](signoff/pending) after three
+  attempts: the clock layers. 6 leaf clock shapes lie on M6 (the fewest of
+  any run) and 64 trunk nets have lower-layer jogs over 1.0 um (best: 42 in
+  route-2). Every other own check passes: floorplan and scan targets, scan
+  shift through all nine chains, the four-state reset check, the layout
+  checks but the clock layers, the check cases and the hand-off read-back.
+- The slew miss of route-5 (26 pins of one 85-load net at 335 ps at FF,
+  limit 320) is closed before routing in route-6: a fanout limit of 64 at
+  placement repair and slew repair 35% under the limits at global route
+  ([runs/route-6.rst](runs/route-6.rst)). The worst slew is now 275 ps at FF.
+- The hand-off views (`make handoff MSU_RUN_NAME=release-1.0`) and the
+  integration notes ([doc/integration.rst](doc/integration.rst)) come from
+  the release build.
+- Not run or not judged: the sign-off DRC deck ran on 44 of the die's 216
+  windows; the channels that the abstract leaves open over the reserved M6
+  and M7 tracks have not been tried by a router at the level of the core;
+  timing through the macros, power and IR drop rest on typical-only macro
+  views and are estimates.
 
 RTL freeze is on the RTL of commit 22a2cc2, and the outline is fixed (core
 116.802 x 175.230 um, die 118.962 x 177.390 um).
 
-| target (from the specification) | route-3 | route-4 | route-5 |
-|---|---|---|---|
-| commit of the figures | daaa689 | d152725 | 8f3a051 |
-| `signoff run` verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL: `electrical`, 26 pins of one net at 335 ps at FF (at most 320) |
-| setup at SS, 0.63 V, 100 C, 5% OCV, extracted | +40.3 ps | +28.2 ps | +22.1 ps |
-| hold at SS and at FF, after the ECO | +32.4 ps, +1.8 ps | +29.0 ps, +6.2 ps | +34.9 ps, +10.0 ps |
-| latency west input register to east output register, at most 6 cycles | 5 cycles, asserted on every group (bench) | same RTL | same RTL |
-| one group a cycle, less two input cycles per training update | 2,400 cycles, 2,042 groups, 179 updates: input slack 0 (bench workload) | same RTL | same RTL |
-| about 48,000 cells, 64 to 128 last-store entries | 48,707 synthesized at `LFST_ENTRIES` 112; 56,398 placed | 57,452 placed | 52,694 placed |
-| outline 1.5 times as tall as wide at 48% | core 116.802 x 175.230 um at 48.0%; die 21,103 um2 | same | same |
-| skew within core_clk under 80 ps (own check) | 55.5 ps | 90.6 ps, open | 45.0 ps |
-| clock slew at the registers, at most 60 ps | 30.2 ps at TT | 36.8 ps at TT | 37.0 ps at TT |
-| SLVT at most 25% of cells | 9.7% | 9.5% | 10.3% |
-| static IR drop under 3% per rail, estimate | 0.89% VDD, 0.94% VSS | 1.04% VDD, 1.02% VSS | 0.94% VDD, 0.83% VSS |
-| no block wire on reserved tracks | none | none | none |
-| clock trunk on M6 and M7, leaves on M2 to M5 (own check) | 225 leaf shapes above M5, 169 trunk nets with long jogs | 18 and 226, open after three attempts | 9 and 50, listed |
-| placement padding through routing | held | held | held |
-| a buffer at every switching port | every port | every port | every port |
-| DRC and LVS | router 0; drc (44 of 216 windows, stock rules aside) and lvs pass | same | same |
-| testbench coverage and mutants | 100% lines and branches; mutants 96.7%, one survivor (clear timer, `remaining != 0` stuck at 1), which the timer's unit bench catches | same | same |
-| bench on gates, equivalence, crossings, netlist structure | pass | pass | pass |
-| scan shift through every chain, four-state reset check | 9 of 9 chains; no unknown control output | same | 9 of 9 chains; pass |
-| hand-off views read back | 12 of 12 items | 12 of 12 items | 12 of 12 items |
-| power on the workload at TT, estimate | 75.2 mW | 75.9 mW | 68.5 mW |
-| `make signoff` time from an empty build | about 7.5 h (route 5 h 44 min) | about 4 h (route 1 h 8 min) | through global route 43 min, route 1 h 7 min |
+| target (from the specification) | route-5 | release-1.0 |
+|---|---|---|
+| commit of the figures | 8f3a051 | 453b340 |
+| `signoff run` verdict | SIGNOFF FAIL: `electrical`, 26 pins of one net at 335 ps at FF (at most 320) | SIGNOFF PASS |
+| setup at SS, 0.63 V, 100 C, 5% OCV, extracted | +22.1 ps | +24.5 ps |
+| hold at SS and at FF | +34.9 ps, +10.0 ps | +28.7 ps, +8.9 ps |
+| worst signal slew, at most 320 ps | 335 ps at FF | 282 ps at SS, 275 ps at FF |
+| latency west input register to east output register, at most 6 cycles | 5 cycles, asserted on every group (bench) | same RTL |
+| one group a cycle, less two input cycles per training update | 2,400 cycles, 2,042 groups, 179 updates: input slack 0 (bench workload) | same RTL |
+| about 48,000 cells, 64 to 128 last-store entries | 48,707 synthesized at `LFST_ENTRIES` 112; 52,694 placed | 48,707 synthesized; 52,867 placed |
+| outline 1.5 times as tall as wide at 48% | core 116.802 x 175.230 um at 48.0%; die 21,103 um2 | same |
+| skew within core_clk under 80 ps (own check) | 45.0 ps | 42.9 ps (sign-off's clock skew 52.1 ps) |
+| clock slew at the registers, at most 60 ps | 37.0 ps at TT | 36.1 ps at TT |
+| SLVT at most 25% of cells | 10.3% | 10.4% |
+| static IR drop under 3% per rail, estimate | 0.94% VDD, 0.83% VSS | 0.94% VDD, 1.01% VSS |
+| no block wire on reserved tracks | none | none |
+| clock trunk on M6 and M7, leaves on M2 to M5 (own check) | 9 leaf shapes above M5, 50 trunk nets with long jogs, listed | 6 and 64, listed |
+| placement padding through routing | held | held |
+| a buffer at every switching port | every port | every port |
+| DRC and LVS | router 0; drc (44 of 216 windows, stock rules aside) and lvs pass | same |
+| testbench coverage and mutants | 100% lines and branches; mutants 96.7%, one survivor (clear timer, `remaining != 0` stuck at 1), which the timer's unit bench catches | same |
+| bench on gates, equivalence, crossings, netlist structure | pass | pass |
+| scan shift through every chain, four-state reset check | 9 of 9 chains; pass | 9 of 9 chains; pass |
+| hand-off views read back | 12 of 12 items | 12 of 12 items |
+| power on the workload at TT, estimate | 68.5 mW | 68.7 mW |
+| `make signoff` time from an empty build | through global route 43 min, route 1 h 7 min | 1 h 24 min (55 min to the GDS of the ECO) |
 
 Figures that rest on the typical-only SRAM and register-file views, timing
 through the macros, power and IR drop among them, are estimates. Every run is
 recorded in [runs/runs.rst](runs/runs.rst), and `runs/signoff.csv` holds the
-figures of the route-4 sign-off. A CI rehearsal of `.ci/run` at commit 835b498
-in a fresh clone with an empty HOME passed in 25 minutes.
+figures of the release-1.0 sign-off.
 
 ## Tools
 
@@ -116,8 +107,8 @@ flow stages in `flow/flow.mk` (`synth`, `floorplan`, `place`, `cts`, `grt`,
 changes (Brayer-MSU design plan, Flow stages). `make signoff` rebuilds
 everything from a clean checkout to GDS, the timing ECO included, and runs
 `signoff` (with `--record`, into `runs/signoff.csv`) and the project's own
-checks. From an empty `build/` it took about four hours in route-4 (route-3:
-7.5 hours, most of it in detailed routing), and it runs outside CI.
+checks. From an empty `build/` it took 1 h 24 min in release-1.0, and it
+runs outside CI.
 
 `build/` holds every result and is never committed.
 
