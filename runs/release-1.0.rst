@@ -204,7 +204,10 @@ from nothing and repeated route-6 figure for figure::
     SIGNOFF PASS brayer_msu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Synthesis to the ECO's GDS took 55 minutes and ``signoff run --record``
-12 more. All 98 sign-off figures equal route-6's but the bench's own run
+12 more. The stage keys (synth e7bd34622e32, floorplan 7ab8da0dce50, place
+a75bff9e10c6, cts f0a10d7cee53, grt 78cbb56bf35f, route 06c9dcbd85d0, final
+f2e55f26f9e2, eco 4458895f2fdb) are those of the release commit too, so a
+checkout of it with this ``build/`` reruns nothing. All 98 sign-off figures equal route-6's but the bench's own run
 time.
 
 .. list-table::
