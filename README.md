@@ -78,7 +78,8 @@ RTL freeze is on the RTL of commit 22a2cc2, and the outline is fixed (core
 Figures that rest on the typical-only SRAM and register-file views, timing
 through the macros, power and IR drop among them, are estimates. Every run is
 recorded in [runs/runs.rst](runs/runs.rst), and `runs/signoff.csv` holds the
-figures of the release-1.0 sign-off.
+figures of the release-1.0 sign-off. A rehearsal of `.ci/run` at commit
+5bb844d in a fresh clone with an empty HOME passed in 12 minutes.
 
 ## Tools
 
