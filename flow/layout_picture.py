@@ -83,6 +83,85 @@ foreach net [$block getNets] {
 
 READING_COLOURS = {"upper_wire": 0xa8c4e0, "macro": 0x8a8a8a, "clock_trunk": 0xd03020, "die": 0x303030}
 
+# A close-up of one net in a window of a routed database: cells, the M5
+# supply straps and the supply stacks from M5 to M8, the reserved-track
+# obstructions on M6 and M7, other nets' wires on M2 to M7, and the net
+# itself, below M6 and on M6 and M7.
+CLOSEUP_TCL = r"""
+read_db $::env(PICTURE_ODB)
+set block [ord::get_db_block]
+lassign $::env(PICTURE_WINDOW) wx0 wy0 wx1 wy1
+puts "die $wx0 $wy0 $wx1 $wy1"
+proc inside {x0 y0 x1 y1} {
+  upvar 1 wx0 wx0 wy0 wy0 wx1 wx1 wy1 wy1
+  return [expr {$x1 >= $wx0 && $x0 <= $wx1 && $y1 >= $wy0 && $y0 <= $wy1}]
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set name [[$inst getMaster] getName]
+  if {[string match FILLER* $name] || [string match DECAP* $name] || [string match TAPCELL* $name]} continue
+  if {[inside [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+    puts "cell [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] in {M6 M7} && [inside [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+    puts "reserved [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+}
+foreach net [$block getNets] {
+  set type [$net getSigType]
+  if {$type in {POWER GROUND}} {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![inside [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} continue
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via ne "NULL" && [[$via getBottomLayer] getName] in {M5 M6 M7}} {
+            puts "stack [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+          }
+        } elseif {[[$box getTechLayer] getName] eq "M5"} {
+          puts "strap [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        }
+      }
+    }
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set own [expr {[$net getName] eq $::env(PICTURE_NET)}]
+  if {$own} {
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      puts "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+  }
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  while {[$paths getNextPath $path]} {
+    set path_shape [odb::dbWirePathShape]
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![inside [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} continue
+      if {[$shape isVia]} {
+        if {$own} { puts "net_via [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]" }
+        continue
+      }
+      set layer [[$shape getTechLayer] getName]
+      if {$layer ni {M2 M3 M4 M5 M6 M7}} continue
+      set high [expr {$layer in {M6 M7} ? "high" : "low"}]
+      puts "[expr {$own ? "net" : "other"}]_$high [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+    }
+  }
+}
+"""
+
+CLOSEUP_COLOURS = {"cell": 0xe8e8e8, "strap": 0x8fcf8f, "stack": 0x2f8f2f, "reserved": 0x505050, "other_low": 0xc8d4e4,
+                   "other_high": 0x9fb8d8, "pin": 0xf0c040, "net_low": 0xe03020, "net_high": 0x7030c0,
+                   "net_via": 0x000000, "die": 0x303030}
+
 
 def placement_layout(odb, script_text=BOXES_TCL, colours=COLOURS):
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
@@ -104,8 +183,9 @@ def placement_layout(odb, script_text=BOXES_TCL, colours=COLOURS):
         if len(words) == 5 and words[0] in layers:
             box = db.Box(*[int(v) for v in words[1:5]])
             if words[0] == "die":
+                frame = 200 if colours is not CLOSEUP_COLOURS else 10
                 top.shapes(layers["die"]).insert(db.Path([box.p1, db.Point(box.left, box.top), box.p2,
-                                                          db.Point(box.right, box.bottom), box.p1], 200))
+                                                          db.Point(box.right, box.bottom), box.p1], frame))
             else:
                 top.shapes(layers[words[0]]).insert(box)
     return layout, layers
@@ -117,6 +197,9 @@ def main():
     source.add_argument("--gds", help="routed layout to draw with all its layers")
     source.add_argument("--odb", help="placed database to draw as cell boxes")
     source.add_argument("--reading", help="routed database to draw as macros, M6 and M7 wiring and clock trunk")
+    source.add_argument("--closeup", help="routed database to draw one net in a window (--net, --window)")
+    parser.add_argument("--net", help="net of a close-up")
+    parser.add_argument("--window", help="window of a close-up, x1,y1,x2,y2 in um")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=900)
     args = parser.parse_args()
@@ -128,11 +211,21 @@ def main():
         view.load_layout(args.gds, True)
         view.max_hier()
     else:
-        odb = args.odb or args.reading
+        odb = args.odb or args.reading or args.closeup
         if not os.path.exists(odb):
             sys.exit(f"missing {odb}")
-        colours = COLOURS if args.odb else READING_COLOURS
-        layout, layers = placement_layout(odb, BOXES_TCL if args.odb else READING_TCL, colours)
+        if args.closeup:
+            if not args.net or not args.window:
+                sys.exit("a close-up needs --net and --window")
+            window = " ".join(str(round(float(v) * 1000)) for v in args.window.split(","))
+            os.environ["PICTURE_NET"] = args.net
+            os.environ["PICTURE_WINDOW"] = window
+            colours = CLOSEUP_COLOURS
+            script_text = CLOSEUP_TCL
+        else:
+            colours = COLOURS if args.odb else READING_COLOURS
+            script_text = BOXES_TCL if args.odb else READING_TCL
+        layout, layers = placement_layout(odb, script_text, colours)
         view.show_layout(layout, True)
         view.clear_layers()
         for kind, index in layers.items():
@@ -147,8 +240,12 @@ def main():
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
-    view.zoom_fit()
-    box = view.box()
+    if args.closeup:
+        x1, y1, x2, y2 = [float(v) for v in args.window.split(",")]
+        view.zoom_box(db.DBox(x1, y1, x2, y2))
+    else:
+        view.zoom_fit()
+    box = db.DBox(x1, y1, x2, y2) if args.closeup else view.box()
     height = int(args.width * box.height() / max(box.width(), 1e-9))
     view.save_image(args.out, args.width, height)
     if not os.path.exists(args.out) or os.path.getsize(args.out) == 0:
