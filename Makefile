@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= 8
 .PHONY: help lint bench mutants early signoff ci check-floorplan
 
 help:
-	@echo "targets: model lint bench mutants synth floorplan place cts grt route final layout xprop scan-shift grt-skew layout-checks handoff handoff-check signoff stage-key-cases ci"
+	@echo "targets: model lint bench mutants synth floorplan place cts grt route final layout xprop scan-shift grt-skew layout-checks clock-layer-causes handoff handoff-check signoff stage-key-cases ci"
 
 # FUNCTION
 lint:

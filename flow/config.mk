@@ -77,7 +77,7 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(MSU_FLOW_DIR)/rules.tcl
 # more resistive after detailed routing than at global route (detours and
 # vias), and setup slack fell by up to 45.5 ps; at a 50 ps margin every
 # endpoint of that run would have met. Hold changed by at most -14 ps, so its
-# margin is 15 ps (runs/route-1.rst).
+# margin is 15 ps (run route-1).
 export SETUP_SLACK_MARGIN = 50
 export HOLD_SLACK_MARGIN  = 15
 export TNS_END_PERCENT    = 100
@@ -101,6 +101,8 @@ export PRE_GLOBAL_ROUTE_TCL  = $(MSU_FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(MSU_FLOW_DIR)/post_global_route.tcl
 
 # DETAILED ROUTE
+# The route stage runs its own sessions (flow.mk, MSU_RUN_route); its first
+# session, trunk_route.tcl, sources this script for the route guides.
 export PRE_DETAIL_ROUTE_TCL = $(MSU_FLOW_DIR)/detail_route.tcl
 
 # FILL AND FINISH

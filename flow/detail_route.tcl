@@ -1,3 +1,7 @@
+# ROUTE GUIDES FOR THE DETAILED ROUTE
+# Sourced by trunk_route.tcl, the first session of the route stage, before
+# the clock trunk is routed alone.
+
 # CLOCK NETS
 # A leaf net reaches the clock pin of a register, clock gate or macro, and
 # every other clock net belongs to the trunk.

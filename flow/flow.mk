@@ -66,15 +66,20 @@ MSU_RUN_cts       = $(MSU_LATE) do-cts
 # net6163 reached 335 ps at FF once routed, 1.46 times their worst slew on
 # the global routes (229 ps), where a 20% margin allows 1.25.
 MSU_RUN_grt   = $(MSU_LATE) SLEW_MARGIN=35 do-5_1_grt
-# The detailed router takes twelve threads, since nothing else of the flow
-# runs beside it.
-MSU_RUN_route = $(MSU_LATE) NUM_CORES=12 do-5_2_route
+# Detailed route in three sessions: the clock trunk alone, held to M6 and M7
+# at its pins (trunk_route.tcl, which sets the guides with detail_route.tcl),
+# the clock leaves alone on M2 to M5 (leaf_route.tcl), then the signals with
+# every clock net held (route.tcl). The detailed router takes twelve threads,
+# since nothing else of the flow runs beside it.
+MSU_RUN_route = $(MSU_LATE) NUM_CORES=12 RUN_SCRIPT=$(MSU_ROOT)/flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_2_trunk run \
+	&& $(MSU_LATE) NUM_CORES=12 RUN_SCRIPT=$(MSU_ROOT)/flow/leaf_route.tcl RUN_LOG_NAME_STEM=5_2_leaf run \
+	&& $(MSU_LATE) NUM_CORES=12 RUN_SCRIPT=$(MSU_ROOT)/flow/route.tcl RUN_LOG_NAME_STEM=5_2_route run
 
 # Fill cells, the final report with extracted parasitics, and the GDS.
 MSU_RUN_final = $(MSU_LATE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # MSU_ECO_FAR_LOADS=1 turns on the far-load buffers; off, since their routing
-# has not yet closed on the routed block (runs/release-1.0.rst).
+# has not yet closed on the routed block (run release-1.0).
 MSU_ECO_FAR_LOADS ?= 0
 MSU_RUN_eco    = $(MSU_ECO) MSU_ECO_SETUP_MARGIN=10 MSU_ECO_HOLD_MARGIN=10 MSU_ECO_FAR_LOADS=$(MSU_ECO_FAR_LOADS) \
 	RUN_SCRIPT=$(MSU_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco run
@@ -120,6 +125,8 @@ MSU_STAGE_CHAIN = $(MSU_DRY_RUN) --session $(MSU_SESSION) \
 	  --config-input PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL \
 	  --result $(addprefix $(MSU_RESULTS)/,5_1_grt.odb 5_1_grt.sdc) \
 	--stage route $(call msu_setting,$(MSU_RUN_route)) \
+	  --input $(MSU_ROOT)/flow/trunk_route.tcl $(MSU_ROOT)/flow/leaf_route.tcl $(MSU_ROOT)/flow/route.tcl \
+	    $(MSU_ROOT)/flow/eco_route.tcl \
 	  --config-input PRE_DETAIL_ROUTE_TCL \
 	  --result $(MSU_RESULTS)/5_2_route.odb \
 	--stage final $(call msu_setting,$(MSU_RUN_final)) \
@@ -173,6 +180,14 @@ MSU_CASES = $(MSU_WORK)/cases
 
 layout-checks:
 	python3 $(MSU_ROOT)/checks/check_layout.py --odb $(MSU_ECO_WORK)/results/6_final.odb
+
+# Causes of clock wire off its layers, one row a group of trunk wire below M6
+# with a piece over 1.0 um and one a leaf shape above M5. A report: the
+# clock-layer item of layout-checks judges.
+.PHONY: clock-layer-causes
+clock-layer-causes:
+	openroad -no_init -no_splash -python -exit $(MSU_ROOT)/checks/clock_layer_causes.py \
+	  $(or $(MSU_CAUSES_ODB),$(MSU_ECO_WORK)/results/6_final.odb) $(MSU_WORK)/clock_layer_causes.csv
 
 # The skew on the global routes, to judge the tree before detailed routing.
 # The estimate reads high: route-4 gave 139.6 ps here and 90.6 ps routed.

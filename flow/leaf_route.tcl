@@ -1,0 +1,111 @@
+# CLOCK LEAVES ROUTED SECOND, ALONE (route stage, second step)
+# trunk_route.tcl routed the clock trunk. Here the leaf nets are
+# detail-routed on their guides, on M2 to M5, with the trunk held and no
+# signal net routed yet; route.tcl then routes the signals with every clock
+# net held.
+#
+# Cause: routed together with the signals, the leaf nets took short hops onto
+# M6 and M7 off their guides where M2 to M5 were crowded (release-1.0: 6
+# shapes on two leaf nets; route-7's first route, with only the trunk held:
+# 15 shapes on three leaf nets of the last-store table's flop array and the
+# register tree). Alone, M2 to M5 are free for them.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_trunk.odb 5_1_grt.sdc
+source $::env(MSU_FLOW_DIR)/eco_route.tcl
+set block [ord::get_db_block]
+
+proc msu_is_leaf {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} { return 1 }
+  }
+  return 0
+}
+
+set before {}
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    dict set before [$net getName] [list [$wire length] [$wire count]]
+  } elseif {[$net getSigType] eq "CLOCK" && [msu_is_leaf $net]} {
+    lappend leaves $net
+  }
+}
+
+# Access points are found for every pin before the trunk is held: the
+# router's own pin access stops in its database update on a held net's pins.
+# The signal nets keep their guides aside, so that the router routes only
+# the leaves.
+pin_access
+set held [dict get [msu_hold_nets $block {} {}] held]
+set aside {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  $net clearGuides
+  lappend aside $net $guides
+}
+utl::info FLW 960 "Clock leaves: [llength $leaves] nets routed alone, [expr {[llength $held] / 3}] trunk nets held,\
+  [expr {[llength $aside] / 2}] signal nets set aside"
+
+set leaf_drc $::env(REPORTS_DIR)/5_2_leaf_drc.rpt
+detailed_route -output_drc $leaf_drc -droute_end_iter 64 -no_pin_access -verbose 1
+msu_release_nets $held
+foreach {net guides} $aside {
+  foreach guide $guides {
+    lassign $guide layer via_layer box congested jumper connected
+    set new [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $new setIsJumper $jumper
+    $new setIsConnectedToTerm $connected
+  }
+}
+
+set violations 0
+if {[file exists $leaf_drc]} {
+  set stream [open $leaf_drc]
+  set violations [llength [regexp -all -inline {violation type} [read $stream]]]
+  close $stream
+}
+if {$violations} {
+  utl::error FLW 961 "Clock leaves: $violations violations ($leaf_drc)"
+}
+set changed 0
+dict for {name figures} $before {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL" || [list [$wire length] [$wire count]] ne $figures} {
+    utl::warn FLW 962 "Clock leaves: held trunk net $name lost or changed its wire"
+    incr changed
+  }
+}
+set opens 0
+set high 0
+foreach net $leaves {
+  if {[llength [msu_open_pins $net]]} {
+    utl::warn FLW 963 "Clock leaves: [$net getName] does not join all its pins"
+    incr opens
+  }
+  foreach shape [msu_wire_shapes [$net getWire]] {
+    if {[lindex $shape 0] eq "via"} {
+      set layer [[[lindex $shape 1] getTopLayer] getName]
+    } else {
+      set layer [[lindex $shape 0] getName]
+    }
+    if {$layer ni {M1 M2 M3 M4 M5}} {
+      utl::warn FLW 964 "Clock leaves: [$net getName] has wire on $layer"
+      incr high
+      break
+    }
+  }
+}
+if {$changed || $opens || $high} {
+  utl::error FLW 965 "Clock leaves: $changed trunk nets changed, $opens leaf nets open, $high leaf nets above M5"
+}
+utl::info FLW 966 "Clock leaves: [llength $leaves] nets routed and joined on M1 to M5, 0 violations"
+orfs_write_db $::env(RESULTS_DIR)/5_2_clock.odb

@@ -1,0 +1,63 @@
+# SIGNAL ROUTE WITH THE CLOCK NETS HELD (route stage, third step)
+# trunk_route.tcl and leaf_route.tcl routed the clock nets. Here every signal
+# net is detail-routed with the clock nets held as they were routed: their
+# wires stand as special wires and they have no guides, so that no signal
+# takes a stack's tracks and the router reroutes no clock net. The held nets
+# then get their wires back, and each must come back unchanged and joined.
+# The steps after the router are those of the flow's own detailed-route step:
+# antenna check and a routed design.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_clock.odb 5_1_grt.sdc
+source $::env(MSU_FLOW_DIR)/eco_route.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+set before {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { dict set before [$net getName] [list [$wire length] [$wire count]] }
+}
+
+# Access points are found for every pin before the clock is held: the
+# router's own pin access stops in its database update on a held net's pins.
+pin_access
+set held [dict get [msu_hold_nets $block {} {}] held]
+utl::info FLW 950 "Route: [expr {[llength $held] / 3}] clock nets held"
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log -no_pin_access -verbose 1 -drc_report_iter_step 5
+msu_release_nets $held
+
+set changed 0
+set opens 0
+dict for {name figures} $before {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [list [$wire length] [$wire count]] ne $figures} {
+    utl::warn FLW 951 "Route: held clock net $name lost or changed its wire"
+    incr changed
+  }
+  if {[llength [msu_open_pins $net]]} {
+    utl::warn FLW 952 "Route: clock net $name does not join all its pins"
+    incr opens
+  }
+}
+if {$changed || $opens} {
+  utl::error FLW 953 "Route: $changed held clock nets changed, $opens open"
+}
+utl::info FLW 954 "Route: [dict size $before] clock nets released unchanged and joined"
+
+set violations 0
+set drc $::env(REPORTS_DIR)/5_route_drc.rpt
+if {[file exists $drc]} {
+  set stream [open $drc]
+  set violations [llength [regexp -all -inline {violation type} [read $stream]]]
+  close $stream
+}
+utl::info FLW 955 "Route: $violations violations after the detailed route"
+
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 956 "Route: the design has unrouted nets"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
