@@ -340,6 +340,22 @@ output is a leaf net and no short trunk net hangs below it.
 Port registers are placed beside their pins to keep their clock arrival close
 to the mean of the tree, as the sign-off requires of port paths.
 
+The clock nets are detail-routed before the signals, each kind in a session
+of its own (run route-7):
+
+* The trunk is routed alone, with M2 to M5 closed outside a window around
+  each trunk pin (0.25 um beyond the pin and at most 0.45 um from its centre,
+  0.1 um on M2), so that each connection rises to M6 at its pin. Routed
+  alone without the windows, the router still joined nearby buffer pins on
+  M2 to M4 and landed stacks away from their pins.
+* The trunk takes the default spacing. The tree builder's double-spacing
+  rule finds no legal M6 or M7 track beside a reserved track, nor in the
+  bands under the M8 straps, where the supply stacks' pads lie one track from
+  the free ones, so its root nets dropped below M6 there.
+* The leaf nets are routed alone next, on their M2 to M5 guides, with the
+  trunk held.
+* The signals are routed last, with every clock net held as routed.
+
 The ``ring_clk`` tree is local to the south-east and drives only the ring
 node, the ring registers and the ring side of the crossings.
 

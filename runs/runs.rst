@@ -245,7 +245,7 @@ rest on the typical-only SRAM and register-file views are estimates.
        worst slew 275 ps at FF (route-5: 335 ps); 27 checks pass, and
        ``electrical`` failed only on the two FF slew rows left with
        nothing under them (removed); own checks pass but the listed clock
-       layers (6 leaf shapes, 64 trunk nets); skew 42.9 ps
+       layers (6 leaf shapes, 64 trunk pieces); skew 42.9 ps
      - +24.5
      - 0
      - +28.7 (SS), +8.9 (FF)
@@ -258,7 +258,8 @@ rest on the typical-only SRAM and register-file views are estimates.
      - ``make signoff`` from an empty build in a clean clone, 1 h 24 min;
        every figure equal to route-6; SIGNOFF PASS, then ``signoff run
        --release`` SIGNOFF PASS (29 checks); own checks pass but the listed
-       clock layers (6 leaf shapes, 64 trunk nets); hand-off views 12 of 12
+       clock layers (6 leaf shapes; 64 trunk pieces below M6 over 1.0 um on
+       37 nets); hand-off views 12 of 12
      - +24.5
      - 0
      - +28.7 (SS), +8.9 (FF)
@@ -266,3 +267,18 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 0 router violations after 8 passes; drc and lvs pass
      - 7,372 cell area, 52,867 cells
      - `release-1.0 <release-1.0.rst>`_
+   * - route-7 (experiments)
+     - 22a2cc2 (release-1.0's global route, trunk and leaf steps alone)
+     - cause table of release-1.0 (pin-pin 15, pin-jog 24, dip 13, port 0;
+       2 leaf nets); the trunk routed alone on the same guides still left
+       39 groups; with M2 to M5 closed outside pin windows and default
+       spacing, 0 pieces over 1.0 um (0.25 um windows, 0.1 um on M2); leaves
+       routed alone on M1 to M5; the signal route with every clock net held
+       ended with 0 violations
+     - n/a
+     - n/a
+     - n/a
+     - 0 at global route
+     - 0 in each step
+     - n/a
+     - `route-7 <route-7.rst>`_

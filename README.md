@@ -28,14 +28,21 @@ then `signoff run --release` on that build
 - **The block is not signed off**, because one of the project's own checks
   still fails and is listed in [signoff/pending](signoff/pending) after three
   attempts: the clock layers. 6 leaf clock shapes lie on M6 (the fewest of
-  any run) and 64 trunk nets have lower-layer jogs over 1.0 um (best: 42 in
-  route-2). Every other own check passes: floorplan and scan targets, scan
+  any run) and 64 trunk pieces below M6 are longer than 1.0 um, on 37 of the
+  301 trunk nets (best: 42 pieces in route-2). Every other own check passes: floorplan and scan targets, scan
   shift through all nine chains, the four-state reset check, the layout
   checks but the clock layers, the check cases and the hand-off read-back.
 - The slew miss of route-5 (26 pins of one 85-load net at 335 ps at FF,
   limit 320) is closed before routing in route-6: a fanout limit of 64 at
   placement repair and slew repair 35% under the limits at global route
   ([runs/route-6.rst](runs/route-6.rst)). The worst slew is now 275 ps at FF.
+- Since commit 882a4ac the route stage routes the clock nets first, each
+  kind alone: the trunk with M2 to M5 closed outside windows at its pins,
+  then the leaves, then the signals with every clock net held
+  ([runs/route-7.rst](runs/route-7.rst), with the cause table of release
+  1.0). On release 1.0's global route the clock nets then pass the
+  clock-layer check (0 trunk pieces over 1.0 um, no leaf shape above M5).
+  Release 1.0's figures come from the flow of 453b340.
 - The hand-off views (`make handoff MSU_RUN_NAME=release-1.0`) and the
   integration notes ([doc/integration.rst](doc/integration.rst)) come from
   the release build.
@@ -64,7 +71,7 @@ RTL freeze is on the RTL of commit 22a2cc2, and the outline is fixed (core
 | SLVT at most 25% of cells | 10.3% | 10.4% |
 | static IR drop under 3% per rail, estimate | 0.94% VDD, 0.83% VSS | 0.94% VDD, 1.01% VSS |
 | no block wire on reserved tracks | none | none |
-| clock trunk on M6 and M7, leaves on M2 to M5 (own check) | 9 leaf shapes above M5, 50 trunk nets with long jogs, listed | 6 and 64, listed |
+| clock trunk on M6 and M7, leaves on M2 to M5 (own check) | 9 leaf shapes above M5, 50 trunk pieces over 1.0 um below M6, listed | 6 leaf shapes, 64 trunk pieces on 37 nets, listed |
 | placement padding through routing | held | held |
 | a buffer at every switching port | every port | every port |
 | DRC and LVS | router 0; drc (44 of 216 windows, stock rules aside) and lvs pass | same |
@@ -100,7 +107,7 @@ It runs the stage key cases, the bench, coverage and mutants on the RTL under
 `signoff`, the flow through global placement, `signoff run --early` on the
 placed database and the floorplan and scan check. Other targets: `make bench`,
 `make mutants`, `make model` (Murphi, outside CI), `make xprop` (four-state
-reset check), `make scan-shift`, `make layout-checks`, `make grt-skew` (the skew estimated on the global routes, before detailed routing), `make handoff` (GDS,
+reset check), `make scan-shift`, `make layout-checks`, `make clock-layer-causes` (a report of what keeps clock wire off its layers), `make grt-skew` (the skew estimated on the global routes, before detailed routing), `make handoff` (GDS,
 LEF, Liberty, netlist, SPEF, SDC and pin order in `build/handoff`),
 `make handoff-check` (the views read back and held to one another), and the
 flow stages in `flow/flow.mk` (`synth`, `floorplan`, `place`, `cts`, `grt`,
