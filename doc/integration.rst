@@ -571,9 +571,9 @@ but the project's clock-layer check fails, so the block is not signed off.
 The items below remain, and the open one stands in ``signoff/pending``.
 
 - The project's clock-layer check fails: 6 leaf clock shapes lie on M6,
-  at a cloned clock gate of the update queue, and 64 trunk nets have
-  lower-layer jogs over 1 um (release-1.0). The best trunk figure of any
-  run is 42 (route-2). No wire of the block lies on a reserved track, and
+  at a cloned clock gate of the update queue, and 64 trunk pieces below M6
+  are longer than 1 um, on 37 trunk nets (release-1.0). The best trunk
+  figure of any routed block is 42 pieces (route-2). No wire of the block lies on a reserved track, and
   the skew target holds (42.9 ps by the project's check, 52.1 ps by
   sign-off).
 - Hold at the fast corner has +8.9 ps (``u_stage2`` to ``u_stage3``), and

@@ -8,6 +8,13 @@
 # stand as special wires, which the router treats as fixed. The router then
 # routes only the changed nets. Afterwards the held nets get their own wires
 # and guides back unchanged, and each changed net must join all of its pins.
+#
+# Known weakness, not yet mended: the pin access runs before the hold, and
+# the router loads the design at that first command, so it does not see the
+# held special wires and may route the changed nets through them. Route-7
+# found this in the route stage (53 shorts at sign-off's LVS, 0 reported by
+# the router), which now holds its nets as obstructions (clock_hold.tcl).
+# This ECO routing is used only with MSU_ECO_FAR_LOADS=1, which is off.
 
 # Shapes of a net's wire: {layer x1 y1 x2 y2} for a segment or patch,
 # {via VIA x y} for a via (VIA a dbTechVia or dbVia).

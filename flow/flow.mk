@@ -126,7 +126,7 @@ MSU_STAGE_CHAIN = $(MSU_DRY_RUN) --session $(MSU_SESSION) \
 	  --result $(addprefix $(MSU_RESULTS)/,5_1_grt.odb 5_1_grt.sdc) \
 	--stage route $(call msu_setting,$(MSU_RUN_route)) \
 	  --input $(MSU_ROOT)/flow/trunk_route.tcl $(MSU_ROOT)/flow/leaf_route.tcl $(MSU_ROOT)/flow/route.tcl \
-	    $(MSU_ROOT)/flow/eco_route.tcl \
+	    $(MSU_ROOT)/flow/clock_hold.tcl $(MSU_ROOT)/flow/eco_route.tcl \
 	  --config-input PRE_DETAIL_ROUTE_TCL \
 	  --result $(MSU_RESULTS)/5_2_route.odb \
 	--stage final $(call msu_setting,$(MSU_RUN_final)) \

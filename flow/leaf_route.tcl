@@ -12,6 +12,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_trunk.odb 5_1_grt.sdc
 source $::env(MSU_FLOW_DIR)/eco_route.tcl
+source $::env(MSU_FLOW_DIR)/clock_hold.tcl
 set block [ord::get_db_block]
 
 proc msu_is_leaf {net} {
@@ -35,12 +36,9 @@ foreach net [$block getNets] {
   }
 }
 
-# Access points are found for every pin before the trunk is held: the
-# router's own pin access stops in its database update on a held net's pins.
-# The signal nets keep their guides aside, so that the router routes only
-# the leaves.
-pin_access
-set held [dict get [msu_hold_nets $block {} {}] held]
+# The trunk is held as obstructions (clock_hold.tcl), and the signal nets
+# keep their guides aside, so that the router routes only the leaves.
+set held [msu_fence_nets $block [lmap name [dict keys $before] {$block findNet $name}]]
 set aside {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
@@ -52,12 +50,12 @@ foreach net [$block getNets] {
   $net clearGuides
   lappend aside $net $guides
 }
-utl::info FLW 960 "Clock leaves: [llength $leaves] nets routed alone, [expr {[llength $held] / 3}] trunk nets held,\
+utl::info FLW 960 "Clock leaves: [llength $leaves] nets routed alone, [expr {[llength $held] / 4}] trunk nets held,\
   [expr {[llength $aside] / 2}] signal nets set aside"
 
 set leaf_drc $::env(REPORTS_DIR)/5_2_leaf_drc.rpt
-detailed_route -output_drc $leaf_drc -droute_end_iter 64 -no_pin_access -verbose 1
-msu_release_nets $held
+detailed_route -output_drc $leaf_drc -droute_end_iter 64 -verbose 1
+msu_unfence_nets $held
 foreach {net guides} $aside {
   foreach guide $guides {
     lassign $guide layer via_layer box congested jumper connected

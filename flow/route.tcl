@@ -1,7 +1,7 @@
 # SIGNAL ROUTE WITH THE CLOCK NETS HELD (route stage, third step)
 # trunk_route.tcl and leaf_route.tcl routed the clock nets. Here every signal
 # net is detail-routed with the clock nets held as they were routed: their
-# wires stand as special wires and they have no guides, so that no signal
+# wires stand as obstructions and they have no guides, so that no signal
 # takes a stack's tracks and the router reroutes no clock net. The held nets
 # then get their wires back, and each must come back unchanged and joined.
 # The steps after the router are those of the flow's own detailed-route step:
@@ -9,6 +9,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_clock.odb 5_1_grt.sdc
 source $::env(MSU_FLOW_DIR)/eco_route.tcl
+source $::env(MSU_FLOW_DIR)/clock_hold.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -18,15 +19,13 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} { dict set before [$net getName] [list [$wire length] [$wire count]] }
 }
 
-# Access points are found for every pin before the clock is held: the
-# router's own pin access stops in its database update on a held net's pins.
-pin_access
-set held [dict get [msu_hold_nets $block {} {}] held]
-utl::info FLW 950 "Route: [expr {[llength $held] / 3}] clock nets held"
+# The clock nets are held as obstructions (clock_hold.tcl).
+set held [msu_fence_nets $block [lmap name [dict keys $before] {$block findNet $name}]]
+utl::info FLW 950 "Route: [expr {[llength $held] / 4}] clock nets held"
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log -no_pin_access -verbose 1 -drc_report_iter_step 5
-msu_release_nets $held
+  -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 -drc_report_iter_step 5
+msu_unfence_nets $held
 
 set changed 0
 set opens 0
