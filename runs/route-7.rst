@@ -157,4 +157,41 @@ leaf step, routed with all 1,614 clock nets held: 0 violations after 41
 passes in 28 min at 12 threads (peak 29.9 GB), every clock net back
 unchanged and joined; no leaf shape above M5, no wire on a reserved track,
 padding held; core_clk skew by the own check 52.6 ps on extracted
-parasitics of that database (before the final stage).
+parasitics of that database (before the final stage). That database, like
+the first build below, had signal wires through the held clock wiring, which
+the router had not seen (108 overlapping pairs of shapes of different nets
+on M2 to M4, found afterwards by a one-off scan of the database, not kept).
+
+First build with the fix (commit 882a4ac), failed
+-------------------------------------------------
+
+``make signoff`` from an empty build in a clean clone of 882a4ac (synthesis
+to global route equal to release-1.0's: same cells, the tree's database
+byte for byte). The route stage took 54 min (trunk step 6 min, leaf router
+5 min, signal router 38 min with 0 violations after 51 passes). Every clock net came back
+unchanged and joined, and the project's layout checks passed for the first
+time, the clock layers included::
+
+    check_layout: 10 passed, 0 failed     (skew 43.7 ps; 0 leaf shapes above M5, 0 trunk pieces over 1.0 um)
+    6_final: slow setup wns 29.1  hold wns 26.9 | fast hold wns 7.7 (ps), 52,867 cells
+
+``signoff`` failed three checks, every finding between a clock net and a
+signal net::
+
+    FAIL  lvs      fail shorts: 53 shorts: _02075_ to ...gated_clk_clone_584, ... delaynet_20_core_clk to net8064 ...
+    FAIL  routing  4 of 23 items passed (corner spacing, cut shorts, cut spacing, end-of-line keep-out on M2 to V4)
+    FAIL  drc      M2.S.6, M5.S.2, V4.S.1-2-3 (44 of 216 windows)
+    SIGNOFF FAIL brayer_msu (not signed off): 24 passed; failed: routing, drc, lvs
+
+Cause: the signal step held the clock nets as special wires after a pin
+access run, as the ECO's held-net routing does (``eco_route.tcl``). The
+router loads the design at its first command of a session, the pin access,
+and so never saw the special wires: it routed signals through the clock
+wiring and counted no violation. A one-off scan of the routed database for
+overlapping shapes of different nets found 105 such pairs on M2 to M4; the
+clock database before the signal step had none. The fix (commit d6c02d8,
+``flow/clock_hold.tcl``) holds the clock nets as routing obstructions made
+before the router's first command, which then does its own pin access; the
+leaf step so run, on this build's trunk, routed with 0 violations and no
+overlap between clock nets. The same weakness stays in the ECO's held-net
+routing, which only the far-load pass (off) uses; its header says so.

@@ -282,3 +282,18 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 0 in each step
      - n/a
      - `route-7 <route-7.rst>`_
+   * - route-7 (first build with the fix)
+     - 22a2cc2 (flow 882a4ac from empty)
+     - ``make signoff`` from an empty build in a clean clone; route stage
+       54 min; own layout checks pass, the clock layers included (0 leaf
+       shapes, 0 trunk pieces over 1.0 um; skew 43.7 ps); SIGNOFF FAIL:
+       lvs (53 shorts), routing and drc, each between a held clock net and
+       a signal the router had not seen
+     - +29.1
+     - 0
+     - +26.9 (SS), +7.7 (FF), flow's report
+     - 0 at global route
+     - 0 router violations after 51 passes; 105 overlaps not seen by the
+       router
+     - 7,364 cell area, 52,867 cells
+     - `route-7 <route-7.rst>`_

@@ -36,13 +36,17 @@ then `signoff run --release` on that build
   limit 320) is closed before routing in route-6: a fanout limit of 64 at
   placement repair and slew repair 35% under the limits at global route
   ([runs/route-6.rst](runs/route-6.rst)). The worst slew is now 275 ps at FF.
-- Since commit 882a4ac the route stage routes the clock nets first, each
-  kind alone: the trunk with M2 to M5 closed outside windows at its pins,
-  then the leaves, then the signals with every clock net held
-  ([runs/route-7.rst](runs/route-7.rst), with the cause table of release
-  1.0). On release 1.0's global route the clock nets then pass the
-  clock-layer check (0 trunk pieces over 1.0 um, no leaf shape above M5).
-  Release 1.0's figures come from the flow of 453b340.
+- Fourth attempt at the clock layers (run route-7,
+  [runs/route-7.rst](runs/route-7.rst), with the cause table of release
+  1.0): since commit 882a4ac the route stage routes the clock nets first,
+  each kind alone: the trunk with M2 to M5 closed outside windows at its
+  pins, then the leaves, then the signals with every clock net held. The
+  build of 882a4ac from empty passed the project's layout checks, clock
+  layers included (0 leaf shapes above M5, 0 trunk pieces over 1.0 um), but
+  `signoff` failed it (lvs, routing, drc): the router had not seen the held
+  clock wiring and routed 53 signal nets into it. Commit d6c02d8 holds the
+  clock nets as routing obstructions instead; no build of that commit has
+  been judged by `signoff` yet. Release 1.0 stands, with the flow of 453b340.
 - The hand-off views (`make handoff MSU_RUN_NAME=release-1.0`) and the
   integration notes ([doc/integration.rst](doc/integration.rst)) come from
   the release build.
