@@ -340,8 +340,11 @@ output is a leaf net and no short trunk net hangs below it.
 Port registers are placed beside their pins to keep their clock arrival close
 to the mean of the tree, as the sign-off requires of port paths.
 
-The clock nets are detail-routed before the signals, each kind in a session
-of its own (run route-7):
+With ``MSU_CLOCK_FIRST=1`` the clock nets are detail-routed before the
+signals, each kind in a session of its own (runs route-7 and route-8). The
+option is off: held fixed, the leaf wiring on M2 left 30 signal violations
+that the router could not clear (route-8), and the default route is that of
+release 1.0.
 
 * The trunk is routed alone, with M2 to M5 closed outside a window around
   each trunk pin (0.25 um beyond the pin and at most 0.45 um from its centre,

@@ -101,8 +101,9 @@ export PRE_GLOBAL_ROUTE_TCL  = $(MSU_FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(MSU_FLOW_DIR)/post_global_route.tcl
 
 # DETAILED ROUTE
-# The route stage runs its own sessions (flow.mk, MSU_RUN_route); its first
-# session, trunk_route.tcl, sources this script for the route guides.
+# The hook of the flow's detailed-route step sets the route guides. With
+# MSU_CLOCK_FIRST=1 the route stage runs its own sessions instead (flow.mk),
+# and the first, trunk_route.tcl, sources this script.
 export PRE_DETAIL_ROUTE_TCL = $(MSU_FLOW_DIR)/detail_route.tcl
 
 # FILL AND FINISH

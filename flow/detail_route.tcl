@@ -1,6 +1,6 @@
 # ROUTE GUIDES FOR THE DETAILED ROUTE
-# Sourced by trunk_route.tcl, the first session of the route stage, before
-# the clock trunk is routed alone.
+# The hook of the flow's detailed-route step, or, with MSU_CLOCK_FIRST=1,
+# sourced by trunk_route.tcl before the clock trunk is routed alone.
 
 # CLOCK NETS
 # A leaf net reaches the clock pin of a register, clock gate or macro, and

@@ -66,14 +66,23 @@ MSU_RUN_cts       = $(MSU_LATE) do-cts
 # net6163 reached 335 ps at FF once routed, 1.46 times their worst slew on
 # the global routes (229 ps), where a 20% margin allows 1.25.
 MSU_RUN_grt   = $(MSU_LATE) SLEW_MARGIN=35 do-5_1_grt
-# Detailed route in three sessions: the clock trunk alone, held to M6 and M7
-# at its pins (trunk_route.tcl, which sets the guides with detail_route.tcl),
-# the clock leaves alone on M2 to M5 (leaf_route.tcl), then the signals with
-# every clock net held (route.tcl). The detailed router takes twelve threads,
-# since nothing else of the flow runs beside it.
+# Detailed route. By default in one session of the flow's own step, with
+# detail_route.tcl as its hook, as in release 1.0. MSU_CLOCK_FIRST=1 routes
+# it in three sessions: the clock trunk alone, held to M6 and M7 at its pins
+# (trunk_route.tcl, which sets the guides with detail_route.tcl), the clock
+# leaves alone on M2 to M5 (leaf_route.tcl), then the signals with every
+# clock net held (route.tcl). That route passes the clock-layer check, but
+# its signal router left 30 violations against the held clock wiring in
+# route-8, so it is off. The detailed router takes twelve threads, since
+# nothing else of the flow runs beside it.
+MSU_CLOCK_FIRST ?= 0
+ifeq ($(MSU_CLOCK_FIRST),1)
 MSU_RUN_route = $(MSU_LATE) NUM_CORES=12 RUN_SCRIPT=$(MSU_ROOT)/flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_2_trunk run \
 	&& $(MSU_LATE) NUM_CORES=12 RUN_SCRIPT=$(MSU_ROOT)/flow/leaf_route.tcl RUN_LOG_NAME_STEM=5_2_leaf run \
 	&& $(MSU_LATE) NUM_CORES=12 RUN_SCRIPT=$(MSU_ROOT)/flow/route.tcl RUN_LOG_NAME_STEM=5_2_route run
+else
+MSU_RUN_route = $(MSU_LATE) NUM_CORES=12 do-5_2_route
+endif
 
 # Fill cells, the final report with extracted parasitics, and the GDS.
 MSU_RUN_final = $(MSU_LATE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

@@ -195,3 +195,33 @@ before the router's first command, which then does its own pin access; the
 leaf step so run, on this build's trunk, routed with 0 violations and no
 overlap between clock nets. The same weakness stays in the ECO's held-net
 routing, which only the far-load pass (off) uses; its header says so.
+
+route-8: the clock nets held as obstructions (commit d6c02d8)
+--------------------------------------------------------------
+
+``make signoff`` in the same clone, updated to d6c02d8, with the build of
+882a4ac kept: synthesis to global route were up to date (equal keys), and
+the route stage and the stages after it ran again. The route stage took
+1 h 38 min: the trunk and the leaves as before (0 violations each, no leaf
+shape above M5, the leaf router 4 min), then the signal router 1 h 21 min
+at 12 threads (peak 30.9 GB), which ended at its 64th pass with 30
+violations, all on M2 and all between a signal net and a held clock shape::
+
+    violations by pass: 16,539, 2,827, 2,191, 106, 36, then between 30 and 38 to the last
+    FLW-0954 Route: 1614 clock nets released unchanged and joined
+    FLW-0955 Route: 30 violations after the detailed route
+    14 Short, 12 Lef58EolKeepOut, 4 Metal Spacing, each "net:<signal> obstruction"
+
+The held leaf wiring on M2 leaves some signal pins of the flops and gates
+beside it with no clean access, and the router may not move the clock wire.
+This is the limiting cause of the fourth attempt: the clock nets route on
+their layers when routed first and alone, but a fixed clock wiring on M2
+then blocks pins that the router could otherwise serve by moving it.
+
+The clock-first route is therefore off by default (``MSU_CLOCK_FIRST=1``
+turns it on); the default route stage is release 1.0's again. Next step,
+not tried: let the router move the clock wiring where it blocks a pin, for
+example by releasing, after the signal route, the clock nets next to each
+remaining violation and routing them again with those signals, the leaves
+kept off M6 and M7 by obstructions over them (obstructions over held
+wiring are no violation, since held wiring is now an obstruction too).

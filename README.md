@@ -38,15 +38,22 @@ then `signoff run --release` on that build
   ([runs/route-6.rst](runs/route-6.rst)). The worst slew is now 275 ps at FF.
 - Fourth attempt at the clock layers (run route-7,
   [runs/route-7.rst](runs/route-7.rst), with the cause table of release
-  1.0): since commit 882a4ac the route stage routes the clock nets first,
-  each kind alone: the trunk with M2 to M5 closed outside windows at its
+  1.0): the route stage can route the clock nets first (`make ...
+  MSU_CLOCK_FIRST=1`, on by default in commits 882a4ac and d6c02d8, off
+  since), each kind alone: the trunk with M2 to M5 closed outside windows at its
   pins, then the leaves, then the signals with every clock net held. The
   build of 882a4ac from empty passed the project's layout checks, clock
   layers included (0 leaf shapes above M5, 0 trunk pieces over 1.0 um), but
   `signoff` failed it (lvs, routing, drc): the router had not seen the held
   clock wiring and routed 53 signal nets into it. Commit d6c02d8 holds the
-  clock nets as routing obstructions instead; no build of that commit has
-  been judged by `signoff` yet. Release 1.0 stands, with the flow of 453b340.
+  clock nets as routing obstructions instead (route-8); its signal route
+  then ends with 30 violations on M2, each between a signal and a held
+  clock shape, because fixed clock wiring on M2 blocks some pin access. The
+  attempt has missed; release 1.0 stands, with the flow of 453b340, which
+  is also the default flow at the head (comments aside; not rebuilt there),
+  and the
+  clock layers stay listed in [signoff/pending](signoff/pending) with the
+  best figure (0 and 0, route-7) and this limiting cause.
 - The hand-off views (`make handoff MSU_RUN_NAME=release-1.0`) and the
   integration notes ([doc/integration.rst](doc/integration.rst)) come from
   the release build.
