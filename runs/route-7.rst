@@ -211,6 +211,7 @@ violations, all on M2 and all between a signal net and a held clock shape::
     FLW-0954 Route: 1614 clock nets released unchanged and joined
     FLW-0955 Route: 30 violations after the detailed route
     14 Short, 12 Lef58EolKeepOut, 4 Metal Spacing, each "net:<signal> obstruction"
+    6_final: slow setup wns 33.2  hold wns 25.5 | fast hold wns 9.1 (ps), 52,867 cells
 
 The held leaf wiring on M2 leaves some signal pins of the flops and gates
 beside it with no clean access, and the router may not move the clock wire.

@@ -297,3 +297,17 @@ rest on the typical-only SRAM and register-file views are estimates.
        router
      - 7,364 cell area, 52,867 cells
      - `route-7 <route-7.rst>`_
+   * - route-8
+     - 22a2cc2 (flow d6c02d8 from the route stage, on route-7's build)
+     - ``make signoff`` with synthesis to global route kept (equal keys);
+       clock nets held as obstructions; route stage 1 h 38 min, signal
+       router 1 h 21 min; 30 violations left on M2, each between a signal
+       and a held clock shape; the clock-first route was then put behind
+       ``MSU_CLOCK_FIRST=1``, off
+     - +33.2, flow's report
+     - 0
+     - +25.5 (SS), +9.1 (FF), flow's report
+     - 0 at global route
+     - 30 router violations after 64 passes
+     - 52,867 cells
+     - `route-7 <route-7.rst>`_
