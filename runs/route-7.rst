@@ -212,6 +212,11 @@ violations, all on M2 and all between a signal net and a held clock shape::
     FLW-0955 Route: 30 violations after the detailed route
     14 Short, 12 Lef58EolKeepOut, 4 Metal Spacing, each "net:<signal> obstruction"
     6_final: slow setup wns 33.2  hold wns 25.5 | fast hold wns 9.1 (ps), 52,867 cells
+    signoff: FAIL lvs (8 shorts, each a signal and a clock net), FAIL routing (4 of 20 items), FAIL drc (3 of 5)
+    SIGNOFF FAIL brayer_msu (not signed off): 24 passed; failed: routing, drc, lvs
+
+(``lock`` was not applicable in that clone, which lies outside the project's
+folder; the project's own checks of route-8 were not waited for.)
 
 The held leaf wiring on M2 leaves some signal pins of the flops and gates
 beside it with no clean access, and the router may not move the clock wire.

@@ -308,6 +308,7 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 0
      - +25.5 (SS), +9.1 (FF), flow's report
      - 0 at global route
-     - 30 router violations after 64 passes
+     - 30 router violations after 64 passes; SIGNOFF FAIL: lvs (8 shorts),
+       routing, drc
      - 52,867 cells
      - `route-7 <route-7.rst>`_
