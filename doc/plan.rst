@@ -340,11 +340,9 @@ output is a leaf net and no short trunk net hangs below it.
 Port registers are placed beside their pins to keep their clock arrival close
 to the mean of the tree, as the sign-off requires of port paths.
 
-With ``MSU_CLOCK_FIRST=1`` the clock nets are detail-routed before the
-signals, each kind in a session of its own (runs route-7 and route-8). The
-option is off: held fixed, the leaf wiring on M2 left 30 signal violations
-that the router could not clear (route-8), and the default route is that of
-release 1.0.
+The clock nets are detail-routed before the signals, each kind in a session
+of its own (``MSU_CLOCK_FIRST=1``, the default; runs route-7 to route-9).
+``MSU_CLOCK_FIRST=0`` gives the route of release 1.0, in one session.
 
 * The trunk is routed alone, with M2 to M5 closed outside a window around
   each trunk pin (0.25 um beyond the pin and at most 0.45 um from its centre,
@@ -356,7 +354,11 @@ release 1.0.
   bands under the M8 straps, where the supply stacks' pads lie one track from
   the free ones, so its root nets dropped below M6 there.
 * The leaf nets are routed alone next, on their M2 to M5 guides, with the
-  trunk held.
+  trunk held and M2 closed outside a window around each leaf pin (0.1 um
+  beyond the pin), so that the leaves run on M3 to M5. Held fixed on M2
+  without the windows, leaf wiring ran over the D and SI pins of the flops it
+  clocks and over gate outputs, and left 30 signal violations that the
+  router could not clear (route-8).
 * The signals are routed last, with every clock net held as routed.
 
 The ``ring_clk`` tree is local to the south-east and drives only the ring

@@ -5,9 +5,9 @@
 # the router keeps clear of by the spacing rules. Afterwards the obstructions
 # go and the net gets its wire and guides back unchanged.
 #
-# Held as special nets instead (msu_hold_nets in eco_route.tcl), with the pin
-# access run before the hold, the router had loaded the design without them
-# and routed signals through them: the first release-1.1 build showed 53
+# Held as special nets instead (as the ECO's routing of its far-load buffers
+# once did), with the pin access run before the hold, the router had loaded
+# the design without them and routed signals through them: the first release-1.1 build showed 53
 # shorts at sign-off's LVS between held clock nets and signals, although the
 # router reported none. The router reads obstructions at its first command of
 # a session, so these are made before it, and the router does its own pin
@@ -58,4 +58,62 @@ proc msu_unfence_nets {held} {
       $new setIsConnectedToTerm $connected
     }
   }
+}
+
+# Rectangles that cover the box {x0 y0 x1 y1} less the windows ({x0 y0 x1 y1}
+# each), band by band between the windows' y edges. The windows are swept in
+# order of their lower edge, so that each band looks only at the windows that
+# span it: the leaf step has tens of thousands of windows.
+proc msu_box_less_windows_sweep {x0 y0 x1 y1 windows} {
+  set ys [list $y0 $y1]
+  foreach window $windows {
+    foreach y [list [lindex $window 1] [lindex $window 3]] {
+      if {$y > $y0 && $y < $y1} { lappend ys $y }
+    }
+  }
+  set ys [lsort -integer -unique $ys]
+  set order [lsort -integer -index 1 $windows]
+  set next 0
+  set count [llength $order]
+  set active {}
+  set rects {}
+  for {set i 0} {$i < [llength $ys] - 1} {incr i} {
+    set low [lindex $ys $i]
+    set high [lindex $ys [expr {$i + 1}]]
+    while {$next < $count && [lindex $order $next 1] <= $low} {
+      lappend active [lindex $order $next]
+      incr next
+    }
+    set kept {}
+    set spans {}
+    foreach window $active {
+      lassign $window wx0 wy0 wx1 wy1
+      if {$wy1 <= $low} continue
+      lappend kept $window
+      if {$wy1 >= $high} { lappend spans [list $wx0 $wx1] }
+    }
+    set active $kept
+    set x $x0
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span wx0 wx1
+      if {$wx0 > $x} { lappend rects [list $x $low [expr {min($wx0, $x1)}] $high] }
+      if {$wx1 > $x} { set x $wx1 }
+    }
+    if {$x < $x1} { lappend rects [list $x $low $x1 $high] }
+  }
+  return $rects
+}
+
+# Time and peak memory of a route step, for the run records: wall time since
+# $start (clock seconds) and the session's peak resident memory (VmHWM).
+proc msu_step_figures {name start} {
+  set peak unknown
+  if {![catch {open /proc/self/status} stream]} {
+    foreach line [split [read $stream] "\n"] {
+      if {[regexp {^VmHWM:\s+(\d+) kB} $line -> kb]} { set peak [format "%.1f GB" [expr {$kb / 1048576.0}]] }
+    }
+    close $stream
+  }
+  set minutes [expr {([clock seconds] - $start) / 60.0}]
+  utl::info FLW 930 [format "%s: %.1f min, peak memory %s" $name $minutes $peak]
 }

@@ -102,8 +102,8 @@ export POST_GLOBAL_ROUTE_TCL = $(MSU_FLOW_DIR)/post_global_route.tcl
 
 # DETAILED ROUTE
 # The hook of the flow's detailed-route step sets the route guides. With
-# MSU_CLOCK_FIRST=1 the route stage runs its own sessions instead (flow.mk),
-# and the first, trunk_route.tcl, sources this script.
+# MSU_CLOCK_FIRST=1, the default, the route stage runs its own sessions
+# instead (flow.mk), and the first, trunk_route.tcl, sources this script.
 export PRE_DETAIL_ROUTE_TCL = $(MSU_FLOW_DIR)/detail_route.tcl
 
 # FILL AND FINISH

@@ -1,6 +1,7 @@
 # ROUTE GUIDES FOR THE DETAILED ROUTE
-# The hook of the flow's detailed-route step, or, with MSU_CLOCK_FIRST=1,
-# sourced by trunk_route.tcl before the clock trunk is routed alone.
+# Sourced by trunk_route.tcl before the clock trunk is routed alone, or, with
+# MSU_CLOCK_FIRST=0 (release 1.0's route), the hook of the flow's
+# detailed-route step.
 
 # CLOCK NETS
 # A leaf net reaches the clock pin of a register, clock gate or macro, and

@@ -119,16 +119,14 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# BUFFERS AHEAD OF FAR LOADS
-# In route-5 one net (net6163: a BUFx10 in SLVT with 85 loads over 12 x
-# 27 um) reached 335 ps at its far pins at FF and 313 ps at SS, against
-# 320 ps, although its driver switched in 16 ps: 110 ps of the delay was the
-# wire's, so no faster flavour could help. A net whose worst load slew stands
-# over 300 ps at either corner and more than 150 ps above its driver's own
-# gives its loads over 200 ps to a new buffer at their centre. The new
-# buffers alone are placed (every other cell stays LOCKED), and only the nets
-# whose pins changed are routed again (global_route -start_incremental and
-# -end_incremental, then detailed_route), at the end of this stage.
+# SLEW READINGS
+# The pins over the slew limit of this session (300 ps, below). A pass that
+# put buffers ahead of a net's far loads and routed them with every other net
+# held (switch MSU_ECO_FAR_LOADS) is gone: it never closed its routing
+# (38 violations in release-1.0), it held the other nets as special wires,
+# which the router does not see, and the threshold swap below holds the slew
+# limit without it (282 ps at SS and 275 ps at FF in release-1.0). See run
+# eco-3.
 proc msu_slew_pins {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -142,96 +140,8 @@ proc msu_slew_pins {} {
   return [lsort -unique $pins]
 }
 
-proc msu_pin_slew {pin} {
-  set value [get_property $pin slew_max]
-  if {$value eq "" || $value eq "INF"} { return 0.0 }
-  return $value
-}
-
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set_max_transition 300 [current_design]
-set split_nets [dict create]
-# Off unless MSU_ECO_FAR_LOADS is 1: with every other net held, the routing
-# of the two buffered nets stopped at 38 violations in release-1.0.
-set far_pins [expr {$::env(MSU_ECO_FAR_LOADS) ? [msu_slew_pins] : {}}]
-foreach pin $far_pins {
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL"} continue
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $split_nets $net]} continue
-  set driver ""
-  foreach net_iterm [$net getITerms] {
-    if {[$net_iterm isOutputSignal]} { set driver $net_iterm }
-  }
-  if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
-  set driver_slew [msu_pin_slew [get_pins [$driver getName]]]
-  set far {}
-  set worst 0.0
-  foreach net_iterm [$net getITerms] {
-    if {![$net_iterm isInputSignal]} continue
-    set slew [msu_pin_slew [get_pins [$net_iterm getName]]]
-    if {$slew > $worst} { set worst $slew }
-    if {$slew > 200} { lappend far $net_iterm }
-  }
-  if {$worst - $driver_slew <= 150 || [llength $far] < 2} continue
-  dict set split_nets $net [list $driver_slew $worst $far]
-}
-
-set inserted {}
-if {[dict size $split_nets]} {
-  source $::env(MSU_FLOW_DIR)/global_route.tcl
-  global_route -start_incremental
-  remove_fillers
-  set index 0
-  dict for {net entry} $split_nets {
-    lassign $entry driver_slew worst far
-    set x 0
-    set y 0
-    set names {}
-    foreach iterm $far {
-      lassign [[$iterm getInst] getLocation] inst_x inst_y
-      set x [expr {$x + $inst_x}]
-      set y [expr {$y + $inst_y}]
-      lappend names [$iterm getName]
-    }
-    set x [expr {$x / [llength $far]}]
-    set y [expr {$y / [llength $far]}]
-    set loads [expr {[llength [$net getITerms]] - 1}]
-    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins [get_pins $names] \
-      -buffer_name eco_slew_buf_$index -net_name eco_slew_net_$index
-    # The new buffer is the driver of the far loads' net; it goes to their
-    # centre, and detailed placement makes that legal.
-    set buffer ""
-    foreach net_iterm [[[lindex $far 0] getNet] getITerms] {
-      if {[$net_iterm isOutputSignal]} { set buffer [$net_iterm getInst] }
-    }
-    if {$buffer eq "" || ![string match eco_slew_buf_$index* [$buffer getName]]} {
-      utl::error FLW 984 "ECO: no buffer found ahead of the far loads of [$net getName]"
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    utl::info FLW 980 [format "ECO far loads: %s (%d loads, driver %.0f ps, worst %.0f ps) gives %d loads to %s at (%.1f %.1f)" \
-      [$net getName] $loads $driver_slew $worst [llength $far] [$buffer getName] \
-      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    lappend inserted $buffer $net
-    incr index
-  }
-  # Only the new buffers move.
-  set held_insts {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $inserted $inst] >= 0} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held_insts $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held_insts { $inst setPlacementStatus PLACED }
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-}
-utl::info FLW 981 "ECO: [dict size $split_nets] nets given a buffer ahead of their far loads"
 
 # THRESHOLD SWAP ON SLEW
 # The driver of each net with a pin over 300 ps of slew at either corner,
@@ -319,30 +229,6 @@ foreach net $rails {
   }
 }
 utl::info FLW 997 "ECO: $removed supply vias on the other rail removed"
-
-# ROUTING OF THE CHANGED NETS
-# The nets whose pins changed lose their wires and get new route guides; the
-# detailed router then routes them alone, with every other net held as it
-# was (eco_route.tcl).
-if {[llength $inserted]} {
-  source $::env(MSU_FLOW_DIR)/eco_route.tcl
-  set changed {}
-  set areas {}
-  set margin [expr {2 * $dbu}]
-  foreach {buffer net} $inserted {
-    set box [$buffer getBBox]
-    lappend areas [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-    foreach net [list $net [[$buffer findITerm Y] getNet]] {
-      lappend changed $net
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-  }
-  global_route -end_incremental
-  msu_route_changed_nets $block $changed $areas $::env(REPORTS_DIR)/6_eco_drc.rpt
-  utl::info FLW 983 "ECO: [expr {[llength $inserted] / 2}] far-load buffers placed and routed, 0 route violations"
-}
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/6_eco_start.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -66,16 +66,15 @@ MSU_RUN_cts       = $(MSU_LATE) do-cts
 # net6163 reached 335 ps at FF once routed, 1.46 times their worst slew on
 # the global routes (229 ps), where a 20% margin allows 1.25.
 MSU_RUN_grt   = $(MSU_LATE) SLEW_MARGIN=35 do-5_1_grt
-# Detailed route. By default in one session of the flow's own step, with
-# detail_route.tcl as its hook, as in release 1.0. MSU_CLOCK_FIRST=1 routes
-# it in three sessions: the clock trunk alone, held to M6 and M7 at its pins
-# (trunk_route.tcl, which sets the guides with detail_route.tcl), the clock
-# leaves alone on M2 to M5 (leaf_route.tcl), then the signals with every
-# clock net held (route.tcl). That route passes the clock-layer check, but
-# its signal router left 30 violations against the held clock wiring in
-# route-8, so it is off. The detailed router takes twelve threads, since
-# nothing else of the flow runs beside it.
-MSU_CLOCK_FIRST ?= 0
+# Detailed route. By default (MSU_CLOCK_FIRST=1) in three sessions: the
+# clock trunk alone, held to M6 and M7 at its pins (trunk_route.tcl, which
+# sets the guides with detail_route.tcl), the clock leaves alone on M2 to M5
+# with M2 closed outside windows at their pins (leaf_route.tcl), then the
+# signals with every clock net held (route.tcl); runs route-7 to route-9.
+# MSU_CLOCK_FIRST=0 gives release 1.0's route: the flow's own step in one
+# session, with detail_route.tcl as its hook. The detailed router takes
+# twelve threads, since nothing else of the flow runs beside it.
+MSU_CLOCK_FIRST ?= 1
 ifeq ($(MSU_CLOCK_FIRST),1)
 MSU_RUN_route = $(MSU_LATE) NUM_CORES=12 RUN_SCRIPT=$(MSU_ROOT)/flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_2_trunk run \
 	&& $(MSU_LATE) NUM_CORES=12 RUN_SCRIPT=$(MSU_ROOT)/flow/leaf_route.tcl RUN_LOG_NAME_STEM=5_2_leaf run \
@@ -87,10 +86,7 @@ endif
 # Fill cells, the final report with extracted parasitics, and the GDS.
 MSU_RUN_final = $(MSU_LATE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
-# MSU_ECO_FAR_LOADS=1 turns on the far-load buffers; off, since their routing
-# has not yet closed on the routed block (run release-1.0).
-MSU_ECO_FAR_LOADS ?= 0
-MSU_RUN_eco    = $(MSU_ECO) MSU_ECO_SETUP_MARGIN=10 MSU_ECO_HOLD_MARGIN=10 MSU_ECO_FAR_LOADS=$(MSU_ECO_FAR_LOADS) \
+MSU_RUN_eco    = $(MSU_ECO) MSU_ECO_SETUP_MARGIN=10 MSU_ECO_HOLD_MARGIN=10 \
 	RUN_SCRIPT=$(MSU_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco run
 MSU_FINISH_eco = $(MSU_ECO) do-6_report do-gds
 
@@ -135,7 +131,7 @@ MSU_STAGE_CHAIN = $(MSU_DRY_RUN) --session $(MSU_SESSION) \
 	  --result $(addprefix $(MSU_RESULTS)/,5_1_grt.odb 5_1_grt.sdc) \
 	--stage route $(call msu_setting,$(MSU_RUN_route)) \
 	  --input $(MSU_ROOT)/flow/trunk_route.tcl $(MSU_ROOT)/flow/leaf_route.tcl $(MSU_ROOT)/flow/route.tcl \
-	    $(MSU_ROOT)/flow/clock_hold.tcl $(MSU_ROOT)/flow/eco_route.tcl \
+	    $(MSU_ROOT)/flow/clock_hold.tcl $(MSU_ROOT)/flow/net_wires.tcl \
 	  --config-input PRE_DETAIL_ROUTE_TCL \
 	  --result $(MSU_RESULTS)/5_2_route.odb \
 	--stage final $(call msu_setting,$(MSU_RUN_final)) \
@@ -143,7 +139,7 @@ MSU_STAGE_CHAIN = $(MSU_DRY_RUN) --session $(MSU_SESSION) \
 	  --config-input PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL \
 	  --result $(addprefix $(MSU_RESULTS)/,6_final.odb 6_final.sdc 6_final.spef 6_final.gds) \
 	--stage eco $(call msu_setting,$(MSU_RUN_eco)) $(call msu_setting,$(MSU_FINISH_eco)) \
-	  --input $(MSU_ROOT)/flow/eco.tcl $(MSU_ROOT)/flow/eco_route.tcl \
+	  --input $(MSU_ROOT)/flow/eco.tcl \
 	  --config-input PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL \
 	  --result $(addprefix $(MSU_ECO_WORK)/results/,6_final.odb 6_final.gds)
 
@@ -232,15 +228,15 @@ layout-check-cases:
 	  fi; \
 	done
 
-# The ECO's open-pin test (eco_route.tcl) must pass the routed core_clk and
-# fail it cut down to one stub.
-.PHONY: eco-route-cases
-eco-route-cases:
+# The open-pin test of the route steps (net_wires.tcl) must pass the routed
+# core_clk and fail it cut down to one stub.
+.PHONY: open-pin-cases
+open-pin-cases:
 	mkdir -p $(MSU_CASES)
 	GOOD_ODB=$(MSU_ECO_WORK)/results/6_final.odb MSU_FLOW_DIR=$(MSU_ROOT)/flow \
-	  openroad -no_init -no_splash -exit $(MSU_ROOT)/tests/cases/eco_open_net.tcl > $(MSU_CASES)/eco_open_net.log 2>&1; \
-	  status=$$?; grep -E '^(ok|FAIL)  ' $(MSU_CASES)/eco_open_net.log; \
-	  test $$status = 0 && test $$(grep -c '^ok    ' $(MSU_CASES)/eco_open_net.log) = 2
+	  openroad -no_init -no_splash -exit $(MSU_ROOT)/tests/cases/open_net.tcl > $(MSU_CASES)/open_net.log 2>&1; \
+	  status=$$?; grep -E '^(ok|FAIL)  ' $(MSU_CASES)/open_net.log; \
+	  test $$status = 0 && test $$(grep -c '^ok    ' $(MSU_CASES)/open_net.log) = 2
 
 # The floorplan check must fail on a turned macro and on a moved outline.
 .PHONY: floorplan-check-cases

@@ -1,17 +1,18 @@
 # CLOCK LEAVES ROUTED SECOND, ALONE (route stage, second step)
 # trunk_route.tcl routed the clock trunk. Here the leaf nets are
-# detail-routed on their guides, on M2 to M5, with the trunk held and no
-# signal net routed yet; route.tcl then routes the signals with every clock
-# net held.
+# detail-routed on their guides, on M2 to M5 with M2 closed outside windows
+# at their own pins, with the trunk held and no signal net routed yet;
+# route.tcl then routes the signals with every clock net held.
 #
 # Cause: routed together with the signals, the leaf nets took short hops onto
 # M6 and M7 off their guides where M2 to M5 were crowded (release-1.0: 6
 # shapes on two leaf nets; route-7's first route, with only the trunk held:
 # 15 shapes on three leaf nets of the last-store table's flop array and the
 # register tree). Alone, M2 to M5 are free for them.
+set msu_step_start [clock seconds]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_trunk.odb 5_1_grt.sdc
-source $::env(MSU_FLOW_DIR)/eco_route.tcl
+source $::env(MSU_FLOW_DIR)/net_wires.tcl
 source $::env(MSU_FLOW_DIR)/clock_hold.tcl
 set block [ord::get_db_block]
 
@@ -39,6 +40,35 @@ foreach net [$block getNets] {
 # The trunk is held as obstructions (clock_hold.tcl), and the signal nets
 # keep their guides aside, so that the router routes only the leaves.
 set held [msu_fence_nets $block [lmap name [dict keys $before] {$block findNet $name}]]
+
+# M2 WINDOWS
+# M2 is closed to the leaves outside a window around each of their pins,
+# reaching 0.1 um beyond the pin's shapes, as the trunk step does on M2: a
+# leaf lands on its pin from M3 and runs on M3 to M5. Cause (run route-8, the
+# class table of checks/route_violation_causes.py): each of the 30
+# violations that the signal router left was on M2 between a signal pin and
+# a held leaf net's M2: 18 at the D and SI pins of six flops, crossed by the
+# flop's own leaf on its way to the clock pin 0.28 um or more away, and 12 at
+# the outputs of three gates under a passing leaf. With the windows, route-9's
+# signal router ended with 0 violations.
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set m2_margin [expr {round(0.1 * $dbu)}]
+set windows {}
+foreach net $leaves {
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend windows [list [expr {[$box xMin] - $m2_margin}] [expr {[$box yMin] - $m2_margin}] \
+      [expr {[$box xMax] + $m2_margin}] [expr {[$box yMax] + $m2_margin}]]
+  }
+}
+set m2 [[[ord::get_db] getTech] findLayer M2]
+set closed {}
+foreach rect [msu_box_less_windows_sweep [$die xMin] [$die yMin] [$die xMax] [$die yMax] $windows] {
+  lassign $rect x0 y0 x1 y1
+  if {$x1 > $x0 && $y1 > $y0} { lappend closed [odb::dbObstruction_create $block $m2 $x0 $y0 $x1 $y1] }
+}
+
 set aside {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
@@ -51,10 +81,11 @@ foreach net [$block getNets] {
   lappend aside $net $guides
 }
 utl::info FLW 960 "Clock leaves: [llength $leaves] nets routed alone, [expr {[llength $held] / 4}] trunk nets held,\
-  [expr {[llength $aside] / 2}] signal nets set aside"
+  [llength $windows] M2 pin windows, [llength $closed] M2 obstructions, [expr {[llength $aside] / 2}] signal nets set aside"
 
 set leaf_drc $::env(REPORTS_DIR)/5_2_leaf_drc.rpt
 detailed_route -output_drc $leaf_drc -droute_end_iter 64 -verbose 1
+foreach obstruction $closed { odb::dbObstruction_destroy $obstruction }
 msu_unfence_nets $held
 foreach {net guides} $aside {
   foreach guide $guides {
@@ -106,4 +137,5 @@ if {$changed || $opens || $high} {
   utl::error FLW 965 "Clock leaves: $changed trunk nets changed, $opens leaf nets open, $high leaf nets above M5"
 }
 utl::info FLW 966 "Clock leaves: [llength $leaves] nets routed and joined on M1 to M5, 0 violations"
+msu_step_figures "Clock leaf step" $msu_step_start
 orfs_write_db $::env(RESULTS_DIR)/5_2_clock.odb

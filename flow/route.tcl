@@ -6,9 +6,10 @@
 # then get their wires back, and each must come back unchanged and joined.
 # The steps after the router are those of the flow's own detailed-route step:
 # antenna check and a routed design.
+set msu_step_start [clock seconds]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_clock.odb 5_1_grt.sdc
-source $::env(MSU_FLOW_DIR)/eco_route.tcl
+source $::env(MSU_FLOW_DIR)/net_wires.tcl
 source $::env(MSU_FLOW_DIR)/clock_hold.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -59,4 +60,5 @@ check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 956 "Route: the design has unrouted nets"
 }
+msu_step_figures "Signal step" $msu_step_start
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -14,10 +14,12 @@
 # over two via stacks, in its guides or not. Closing M2 to M5 away from the
 # pins removes that choice. The router reads obstructions once a session, at
 # its first command, which is why the signal route has a session of its own.
+set msu_step_start [clock seconds]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 source $::env(MSU_FLOW_DIR)/detail_route.tcl
-source $::env(MSU_FLOW_DIR)/eco_route.tcl
+source $::env(MSU_FLOW_DIR)/net_wires.tcl
+source $::env(MSU_FLOW_DIR)/clock_hold.tcl
 
 # Rectangles that cover the box {x0 y0 x1 y1} less the windows.
 proc msu_box_less_windows {x0 y0 x1 y1 windows} {
@@ -175,4 +177,5 @@ if {$opens || $wired != [llength $trunk]} {
   utl::error FLW 944 "Clock trunk first: $opens trunk nets open, $wired of [llength $trunk] wired"
 }
 utl::info FLW 945 "Clock trunk first: [llength $trunk] nets routed and joined, 0 violations"
+msu_step_figures "Clock trunk step" $msu_step_start
 orfs_write_db $::env(RESULTS_DIR)/5_2_trunk.odb

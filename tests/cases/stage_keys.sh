@@ -50,8 +50,12 @@ work=$scratch/work
 cat > "$scratch/orfs" << 'EOF'
 #!/usr/bin/env bash
 results=
+stem=
 for arg in "$@"; do
-  case $arg in RESULTS_DIR=*) results=${arg#RESULTS_DIR=} ;; esac
+  case $arg in
+    RESULTS_DIR=*) results=${arg#RESULTS_DIR=} ;;
+    RUN_LOG_NAME_STEM=*) stem=${arg#RUN_LOG_NAME_STEM=} ;;
+  esac
 done
 mkdir -p "$results"
 for arg in "$@"; do
@@ -63,7 +67,14 @@ for arg in "$@"; do
     do-5_1_grt) stage=grt; files="5_1_grt.odb 5_1_grt.sdc" ;;
     do-5_2_route) stage=route; files=5_2_route.odb ;;
     do-5_3_fillcell) stage=final; files="6_final.odb 6_final.sdc 6_final.spef 6_final.gds" ;;
-    run) stage=eco; files=6_1_fill.odb ;;
+    run)
+      # The route stage's three sessions (MSU_CLOCK_FIRST=1) and the ECO.
+      case $stem in
+        5_2_trunk) stage=route; files=5_2_trunk.odb ;;
+        5_2_leaf) stage=; files=5_2_clock.odb ;;
+        5_2_route) stage=; files=5_2_route.odb ;;
+        *) stage=eco; files=6_1_fill.odb ;;
+      esac ;;
     do-6_report) stage=; files="6_final.odb 6_final.gds" ;;
     *) continue ;;
   esac

@@ -1,8 +1,9 @@
-# OPEN NET AFTER AN ECO ROUTE
-# The ECO's open-pin test must pass core_clk as routed and fail it once its
-# wire is cut down to one M2 stub at its first clock buffer, which is what the
-# detailed router left in release-1.0 (the port no longer reached the tree).
-source $::env(MSU_FLOW_DIR)/eco_route.tcl
+# OPEN NET AFTER A ROUTE
+# The open-pin test (net_wires.tcl) must pass core_clk as routed and fail it
+# once its wire is cut down to one M2 stub at its first clock buffer, which is
+# what the detailed router left in release-1.0 (the port no longer reached
+# the tree).
+source $::env(MSU_FLOW_DIR)/net_wires.tcl
 read_db $::env(GOOD_ODB)
 set block [ord::get_db_block]
 set net [$block findNet core_clk]
