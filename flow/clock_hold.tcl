@@ -117,3 +117,14 @@ proc msu_step_figures {name start} {
   set minutes [expr {([clock seconds] - $start) / 60.0}]
   utl::info FLW 930 [format "%s: %.1f min, peak memory %s" $name $minutes $peak]
 }
+
+# A leaf clock net reaches the clock pin of a register, clock gate or macro;
+# every other clock net belongs to the trunk (as in detail_route.tcl).
+proc msu_is_leaf {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} { return 1 }
+  }
+  return 0
+}

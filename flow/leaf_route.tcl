@@ -16,15 +16,6 @@ source $::env(MSU_FLOW_DIR)/net_wires.tcl
 source $::env(MSU_FLOW_DIR)/clock_hold.tcl
 set block [ord::get_db_block]
 
-proc msu_is_leaf {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} { return 1 }
-  }
-  return 0
-}
-
 set before {}
 set leaves {}
 foreach net [$block getNets] {

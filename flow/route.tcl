@@ -4,8 +4,8 @@
 # wires stand as obstructions and they have no guides, so that no signal
 # takes a stack's tracks and the router reroutes no clock net. The held nets
 # then get their wires back, and each must come back unchanged and joined.
-# The steps after the router are those of the flow's own detailed-route step:
-# antenna check and a routed design.
+# route_repair.tcl then checks and repairs the whole route with every wire
+# real, since the router keeps only the plain spacing to an obstruction.
 set msu_step_start [clock seconds]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_clock.odb 5_1_grt.sdc
@@ -24,7 +24,7 @@ foreach net [$block getNets] {
 set held [msu_fence_nets $block [lmap name [dict keys $before] {$block findNet $name}]]
 utl::info FLW 950 "Route: [expr {[llength $held] / 4}] clock nets held"
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_signal_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 -drc_report_iter_step 5
 msu_unfence_nets $held
 
@@ -48,7 +48,7 @@ if {$changed || $opens} {
 utl::info FLW 954 "Route: [dict size $before] clock nets released unchanged and joined"
 
 set violations 0
-set drc $::env(REPORTS_DIR)/5_route_drc.rpt
+set drc $::env(REPORTS_DIR)/5_2_signal_drc.rpt
 if {[file exists $drc]} {
   set stream [open $drc]
   set violations [llength [regexp -all -inline {violation type} [read $stream]]]
@@ -56,9 +56,8 @@ if {[file exists $drc]} {
 }
 utl::info FLW 955 "Route: $violations violations after the detailed route"
 
-check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 956 "Route: the design has unrouted nets"
 }
 msu_step_figures "Signal step" $msu_step_start
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_2_signal.odb
