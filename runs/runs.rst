@@ -312,3 +312,30 @@ rest on the typical-only SRAM and register-file views are estimates.
        routing, drc
      - 52,867 cells
      - `route-7 <route-7.rst>`_
+   * - route-9 (first route)
+     - 22a2cc2 (flow 7305792: leaf step with M2 windows, then the signal
+       step, on route-8's trunk; final and ECO in a scratch clone)
+     - class table of route-8's 30 violations (all leaf M2 over signal
+       pins); signal pins with the preferred access point against clock M2
+       2,362 to 94; signal router 0 violations after 7 passes in 20 min;
+       own checks pass (skew 46.3 ps); SIGNOFF FAIL: routing (132 end-of-line
+       and corner findings between signals and held clock wiring), drc
+     - +33.0, flow's report
+     - 0
+     - +26.8 (SS), +8.2 (FF), flow's report
+     - 0 at global route
+     - 0 router violations; 132 findings at sign-off
+     - 52,867 cells
+     - `route-9 <route-9.rst>`_
+   * - route-9 (repair step)
+     - 22a2cc2 (flow 7da6cb3's repair step on the first route)
+     - router once more with every wire real: with the trunk's guides one
+       trunk net got a 6.76 um run on M4; without them 0 violations in
+       9.5 min, routing, lvs and drc pass, own checks pass (skew 46.3 ps)
+     - +33.8, flow's report
+     - 0
+     - +26.8 (SS), +8.2 (FF), flow's report
+     - 0 at global route
+     - 0 router violations; routing, lvs, drc pass
+     - 52,867 cells
+     - `route-9 <route-9.rst>`_
