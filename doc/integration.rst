@@ -133,12 +133,12 @@ load tag and the PC field of an in-flight entry, so the prediction fields
 that result assembly writes there are never read. Neither group has a wire
 to annotate.
 
-The views handed over now come from the release build, release-1.0:
-``make signoff`` from an empty build in a clean checkout of commit 453b340,
-then ``make handoff MSU_RUN_NAME=release-1.0`` on its database, which signed
-off (``SIGNOFF PASS``). ``make handoff-check`` passes all 12 items on them, and
-the read-back gives setup +24.5 ps and hold +28.7 ps at SS and +8.9 ps at FF,
-as sign-off does. The manifest leaves ``runs/signoff.csv`` out of its test
+The views handed over now come from the release build, release-1.1:
+``make signoff MSU_RUN_NAME=release-1.1`` from an empty build in a clean
+clone of commit 7da6cb3, which wrote them with ``make handoff`` on its
+database, which signed off (``SIGNOFF PASS``, with ``--release`` too).
+``make handoff-check`` passes all 12 items on them, and the read-back gives
+setup +33.8 ps and hold +26.6 ps at SS and +8.2 ps at FF, as sign-off does. The manifest leaves ``runs/signoff.csv`` out of its test
 for uncommitted changes, because the sign-off run of ``make signoff`` writes
 that file before the views are made.
 
@@ -287,10 +287,11 @@ configuration bundle and the counter snapshot are held stable under a
 request and acknowledge handshake while the other side captures them.
 
 The insertion delay of ``core_clk`` from its pin to the port registers is
-316 ps on average at the slow corner, 231 ps at the typical and 184 ps at the
-fast one. Every port register is clocked within 17.7 ps of that mean at the
-slow corner, and the farthest (``steer_uop[576]``) 17.7 ps before it
-(sign-off of release-1.0). The timing models carry
+311.5 ps on average at the slow corner, 227.6 ps at the typical and
+180.4 ps at the fast one. Every port register is clocked within 17.0 ps of
+that mean at the slow corner, and the farthest
+(``u_ring.u_counter_crossing.snapshot[60]``) 17.0 ps before it (sign-off of
+release-1.1). The timing models carry
 it as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
 ``core_clk`` pin, and the layout check (``checks/check_layout.py``, skew)
 prints the mean, earliest and latest register arrival at the slow corner.
@@ -380,13 +381,15 @@ except in the timing models, which have no driving cell.
      - 4,000, held at 1
 
 The output registers sit within a few micrometres of the east edge, because
-the east output has the tightest budget. In release-1.0 every port meets its
-budget in mode func. By sign-off, the worst output path has +306.9 ps of
-setup slack at the slow corner (``steer_uop[240]``) and +38.5 ps of hold
+the east output has the tightest budget. In release-1.1 every port meets its
+budget in mode func. By sign-off, the worst output path has +306.8 ps of
+setup slack at the slow corner (``steer_uop[240]``) and +39.6 ps of hold
 slack at the fast one (``steer_uop[559]``). The worst input paths, read in
-OpenSTA on the hand-off netlist, SPEF and func SDC, have +133.4 ps of setup
-slack at the slow corner (``core_rst_n`` to the clear timer) and +12.2 ps of
-hold slack at the fast one (``disp_uop[299]`` to its dispatch register).
+OpenSTA on release-1.0's hand-off netlist, SPEF and func SDC, had +133.4 ps
+of setup slack at the slow corner (``core_rst_n`` to the clear timer) and
++12.2 ps of hold slack at the fast one (``disp_uop[299]`` to its dispatch
+register); that reading was not repeated on the release-1.1 views, whose
+placement is the same and whose routing differs.
 
 Resets and obligations of the environment
 =========================================
@@ -467,7 +470,7 @@ Scan is full. Every flop is the scan flop ``SDFH`` (x1 to x4), whose only
 output is QN, so every stage inverts. A chain of odd length has an inverter
 ahead of ``scan_out``, so each chain passes its input unchanged after its
 length in shift cycles. The macros are not in the chains. The lengths below
-are those of release-1.0, where ``make scan-shift`` passed all nine chains.
+are those of release-1.1 (placed as in release-1.0), where ``make scan-shift`` passed all nine chains.
 
 .. list-table::
    :header-rows: 1
@@ -543,17 +546,17 @@ pins.
      - not in this block
    * - block grid, M9 pins to the worst cell or macro pin
      - 8
-     - 6.58 (0.94%)
-     - 7.05 (1.01%)
+     - 6.59 (0.94%)
+     - 7.06 (1.01%)
    * - total per rail
      - 21
      -
      -
 
-The drops are those of release-1.0, each at a macro clock buffer (VDD at
+The drops are those of release-1.1, each at a macro clock buffer (VDD at
 ``clkbuf_macro_6`` on the south edge, VSS at ``clkbuf_macro_3`` in the
 north-east). The power of the block is 68.7 mW at the typical corner, 47.7 mW
-of it in the macros and 7.3 mW in the clock network (release-1.0). Sign-off
+of it in the macros and 7.3 mW in the clock network (release-1.1). Sign-off
 takes its activity from
 the ``workload`` run of the testbench (``signoff/brayer_msu.toml``,
 ``[power] workload = "test=workload"``). In that run rename offers a group
@@ -566,18 +569,16 @@ an estimate.
 Known limits and open items
 ===========================
 
-``signoff`` passes on the release database (``SIGNOFF PASS``, release-1.0),
-but the project's clock-layer check fails, so the block is not signed off.
-The items below remain, and the open one stands in ``signoff/pending``.
+``signoff`` passes on the release database (``SIGNOFF PASS``, release-1.1),
+and every own check passes, so the block is signed off. ``signoff/pending``
+lists nothing. The items below remain as limits.
 
-- The project's clock-layer check fails: 6 leaf clock shapes lie on M6,
-  at a cloned clock gate of the update queue, and 64 trunk pieces below M6
-  are longer than 1 um, on 37 trunk nets (release-1.0). The best trunk
-  figure of any routed block is 42 pieces (route-2). No wire of the block lies on a reserved track, and
-  the skew target holds (42.9 ps by the project's check, 52.1 ps by
-  sign-off).
-- Hold at the fast corner has +8.9 ps (``u_stage2`` to ``u_stage3``), and
-  +12.2 ps on the inputs. Flat timing at the level of the core may read a
+- The clock trunk runs on M6 and M7 and the leaves on M2 to M5 (0 leaf
+  shapes above M5, 0 trunk pieces below M6 over 1 um, release-1.1). No wire
+  of the block lies on a reserved track, and the skew target holds (46.3 ps
+  by the project's check, 53.1 ps by sign-off).
+- Hold at the fast corner has +8.2 ps (``u_stage2`` to ``u_stage3``), and
+  had +12.2 ps on the inputs in release-1.0. Flat timing at the level of the core may read a
   few picoseconds less.
 - Timing through the macros, power and IR drop rest on typical-only macro
   views and are estimates.

@@ -359,7 +359,13 @@ of its own (``MSU_CLOCK_FIRST=1``, the default; runs route-7 to route-9).
   without the windows, leaf wiring ran over the D and SI pins of the flops it
   clocks and over gate outputs, and left 30 signal violations that the
   router could not clear (route-8).
-* The signals are routed last, with every clock net held as routed.
+* The signals are routed next, with every clock net held as routed
+  (as routing obstructions).
+* Last, the router passes once more over the whole route with every wire
+  real, the trunk nets without guides, since it keeps only plain spacing to
+  an obstruction: route-9's first route had 132 end-of-line and corner
+  findings between signals and clock nets at sign-off, and none after this
+  step.
 
 The ``ring_clk`` tree is local to the south-east and drives only the ring
 node, the ring registers and the ring side of the crossings.

@@ -339,3 +339,17 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 0 router violations; routing, lvs, drc pass
      - 52,867 cells
      - `route-9 <route-9.rst>`_
+   * - release-1.1 (release build)
+     - 22a2cc2 (flow 7da6cb3 from empty)
+     - ``make signoff`` from an empty build in a clean clone, 1 h 39 min
+       (route stage 44.6 min in four steps); SIGNOFF PASS, then ``signoff
+       run --release`` SIGNOFF PASS (29 checks); every own check passes,
+       the clock layers included (0 leaf shapes above M5, 0 trunk pieces
+       over 1.0 um; skew 46.3 ps); hand-off views 12 of 12
+     - +33.8
+     - 0
+     - +26.6 (SS), +8.2 (FF)
+     - 0 at global route
+     - 0 router violations; routing, drc and lvs pass
+     - 7,364 cell area, 52,867 cells
+     - `route-9 <route-9.rst>`_

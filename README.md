@@ -10,53 +10,45 @@ is one flat level, `brayer_msu`, in the ASAP7 kit at 800 MHz, with twelve
 macros: eight `fakeram7_256x32` (store-set ID table and slice predictor, four
 copies each) and four `fakeregfile_32x46` (in-flight load table).
 
-<img src="runs/release-1.0.png" width="240" alt="brayer_msu routed, release 1.0">
+<img src="runs/release-1.1.png" width="240" alt="brayer_msu routed, release 1.1">
 
-*The routed block of release 1.0, drawn for reading: macros in grey, M6 and
+*The routed block of release 1.1, drawn for reading: macros in grey, M6 and
 M7 wiring in blue, the clock trunk in red. SRAM pairs stand along the north
 and south edges, the in-flight load table in the north-east.*
 
 ## Status
 
-**Release 1.0.** The figures below come from the release build, release-1.0:
-`make signoff` from an empty `build/` in a clean checkout of commit 453b340,
-then `signoff run --release` on that build
-([runs/release-1.0.rst](runs/release-1.0.rst)).
+**Release 1.1: signed off.** The figures below come from the release build,
+release-1.1: `make signoff` from an empty `build/` in a clean clone of commit
+7da6cb3, then `signoff run --release` on that build
+([runs/route-9.rst](runs/route-9.rst), section Release build).
 
-- `signoff` gives **SIGNOFF PASS** at `brayer_msu` (lock included), with
-  setup +24.5 ps at SS and hold +8.9 ps at FF on the extracted layout.
-- **The block is not signed off**, because one of the project's own checks
-  still fails and is listed in [signoff/pending](signoff/pending) after three
-  attempts: the clock layers. 6 leaf clock shapes lie on M6 (the fewest of
-  any run) and 64 trunk pieces below M6 are longer than 1.0 um, on 37 of the
-  301 trunk nets (best: 42 pieces in route-2). Every other own check passes: floorplan and scan targets, scan
-  shift through all nine chains, the four-state reset check, the layout
-  checks but the clock layers, the check cases and the hand-off read-back.
-- The slew miss of route-5 (26 pins of one 85-load net at 335 ps at FF,
-  limit 320) is closed before routing in route-6: a fanout limit of 64 at
-  placement repair and slew repair 35% under the limits at global route
-  ([runs/route-6.rst](runs/route-6.rst)). The worst slew is now 275 ps at FF.
-- Fourth attempt at the clock layers (run route-7,
-  [runs/route-7.rst](runs/route-7.rst), with the cause table of release
-  1.0): the route stage can route the clock nets first (`make ...
-  MSU_CLOCK_FIRST=1`, on by default in commits 882a4ac and d6c02d8, off
-  since), each kind alone: the trunk with M2 to M5 closed outside windows at its
-  pins, then the leaves, then the signals with every clock net held. The
-  build of 882a4ac from empty passed the project's layout checks, clock
-  layers included (0 leaf shapes above M5, 0 trunk pieces over 1.0 um), but
-  `signoff` failed it (lvs, routing, drc): the router had not seen the held
-  clock wiring and routed 53 signal nets into it. Commit d6c02d8 holds the
-  clock nets as routing obstructions instead (route-8); its signal route
-  then ends with 30 violations on M2, each between a signal and a held
-  clock shape, because fixed clock wiring on M2 blocks some pin access. The
-  attempt has missed; release 1.0 stands, with the flow of 453b340, which
-  is also the default flow at the head (comments aside; not rebuilt there),
-  and the
-  clock layers stay listed in [signoff/pending](signoff/pending) with the
-  best figure (0 and 0, route-7) and this limiting cause.
-- The hand-off views (`make handoff MSU_RUN_NAME=release-1.0`) and the
+- `signoff` gives **SIGNOFF PASS** at `brayer_msu` (lock included), and so
+  does `signoff run --release`, with setup +33.8 ps at SS and hold +8.2 ps
+  at FF on the extracted layout.
+- Every own check passes, the clock layers included: 0 leaf clock shapes
+  above M5 and 0 trunk pieces below M6 over 1.0 um (release 1.0: 6 and 64).
+  [signoff/pending](signoff/pending) lists nothing.
+- The route stage routes the clock nets first (`MSU_CLOCK_FIRST=1`, the
+  default): the trunk alone with M2 to M5 closed outside windows at its
+  pins, the leaves alone with M2 closed outside windows at theirs, the
+  signals with every clock net held as obstructions, then one more pass of
+  the router over the whole route with every wire real and the trunk
+  without guides. The fifth attempt at the clock layers (run route-9) found
+  that held leaf wire on M2 blocked signal pins (route-8's 30 violations)
+  and that the router keeps only plain spacing to an obstruction (132
+  end-of-line and corner findings at sign-off); the windows and the repair
+  step remove both. `MSU_CLOCK_FIRST=0` gives release 1.0's route.
+- The ECO's far-load pass and its switch are removed
+  ([runs/eco-3.rst](runs/eco-3.rst)).
+- The hand-off views (`make handoff MSU_RUN_NAME=release-1.1`) and the
   integration notes ([doc/integration.rst](doc/integration.rst)) come from
-  the release build.
+  the release-1.1 build.
+- Open, known weaknesses: the repair step holds the trunk only by leaving
+  its nets without guides; the router still mended one trunk net in place,
+  and the own check, not the step, judges the layers. The count of signal
+  pins under held wiring (`checks/held_pin_access.py`) uses an estimate of
+  the spacing rules.
 - Not run or not judged: the sign-off DRC deck ran on 44 of the die's 216
   windows; the channels that the abstract leaves open over the reserved M6
   and M7 tracks have not been tried by a router at the level of the core;
@@ -66,37 +58,37 @@ then `signoff run --release` on that build
 RTL freeze is on the RTL of commit 22a2cc2, and the outline is fixed (core
 116.802 x 175.230 um, die 118.962 x 177.390 um).
 
-| target (from the specification) | route-5 | release-1.0 |
+| target (from the specification) | release-1.0 | release-1.1 |
 |---|---|---|
-| commit of the figures | 8f3a051 | 453b340 |
-| `signoff run` verdict | SIGNOFF FAIL: `electrical`, 26 pins of one net at 335 ps at FF (at most 320) | SIGNOFF PASS |
-| setup at SS, 0.63 V, 100 C, 5% OCV, extracted | +22.1 ps | +24.5 ps |
-| hold at SS and at FF | +34.9 ps, +10.0 ps | +28.7 ps, +8.9 ps |
-| worst signal slew, at most 320 ps | 335 ps at FF | 282 ps at SS, 275 ps at FF |
+| commit and run of the figures | 453b340, release-1.0 | 7da6cb3, release-1.1 (route-9) |
+| `signoff run` verdict | SIGNOFF PASS, --release PASS | SIGNOFF PASS, --release PASS |
+| setup at SS, 0.63 V, 100 C, 5% OCV, extracted | +24.5 ps | +33.8 ps |
+| hold at SS and at FF | +28.7 ps, +8.9 ps | +26.6 ps, +8.2 ps |
+| worst signal slew, at most 320 ps | 282 ps at SS, 275 ps at FF | 264 ps at SS, 256 ps at FF |
 | latency west input register to east output register, at most 6 cycles | 5 cycles, asserted on every group (bench) | same RTL |
-| one group a cycle, less two input cycles per training update | 2,400 cycles, 2,042 groups, 179 updates: input slack 0 (bench workload) | same RTL |
-| about 48,000 cells, 64 to 128 last-store entries | 48,707 synthesized at `LFST_ENTRIES` 112; 52,694 placed | 48,707 synthesized; 52,867 placed |
+| one group a cycle, less two input cycles per training update | input slack 0 on the bench workload | same RTL |
+| about 48,000 cells, 64 to 128 last-store entries | 48,707 synthesized at `LFST_ENTRIES` 112; 52,867 placed | same |
 | outline 1.5 times as tall as wide at 48% | core 116.802 x 175.230 um at 48.0%; die 21,103 um2 | same |
-| skew within core_clk under 80 ps (own check) | 45.0 ps | 42.9 ps (sign-off's clock skew 52.1 ps) |
-| clock slew at the registers, at most 60 ps | 37.0 ps at TT | 36.1 ps at TT |
-| SLVT at most 25% of cells | 10.3% | 10.4% |
-| static IR drop under 3% per rail, estimate | 0.94% VDD, 0.83% VSS | 0.94% VDD, 1.01% VSS |
+| skew within core_clk under 80 ps (own check) | 42.9 ps (sign-off's clock skew 52.1 ps) | 46.3 ps (sign-off's 53.1 ps) |
+| clock slew at the registers, at most 60 ps | 36.1 ps at TT | 34.4 ps at TT |
+| SLVT at most 25% of cells | 10.4% | 10.4% |
+| static IR drop under 3% per rail, estimate | 0.94% VDD, 1.01% VSS | 0.94% VDD, 1.01% VSS |
 | no block wire on reserved tracks | none | none |
-| clock trunk on M6 and M7, leaves on M2 to M5 (own check) | 9 leaf shapes above M5, 50 trunk pieces over 1.0 um below M6, listed | 6 leaf shapes, 64 trunk pieces on 37 nets, listed |
+| clock trunk on M6 and M7, leaves on M2 to M5 (own check) | 6 leaf shapes, 64 trunk pieces on 37 nets, listed | 0 leaf shapes, 0 trunk pieces: pass |
 | placement padding through routing | held | held |
 | a buffer at every switching port | every port | every port |
 | DRC and LVS | router 0; drc (44 of 216 windows, stock rules aside) and lvs pass | same |
-| testbench coverage and mutants | 100% lines and branches; mutants 96.7%, one survivor (clear timer, `remaining != 0` stuck at 1), which the timer's unit bench catches | same |
+| testbench coverage and mutants | 100% lines and branches; mutants 96.7%, one survivor (clear timer, `remaining != 0` stuck at 1), which the timer's unit bench catches | same RTL, same result |
 | bench on gates, equivalence, crossings, netlist structure | pass | pass |
 | scan shift through every chain, four-state reset check | 9 of 9 chains; pass | 9 of 9 chains; pass |
 | hand-off views read back | 12 of 12 items | 12 of 12 items |
-| power on the workload at TT, estimate | 68.5 mW | 68.7 mW |
-| `make signoff` time from an empty build | through global route 43 min, route 1 h 7 min | 1 h 24 min (55 min to the GDS of the ECO) |
+| power on the workload at TT, estimate | 68.7 mW | 68.7 mW |
+| `make signoff` time from an empty build | 1 h 24 min (route 28 min) | 1 h 39 min (route stage 45 min) |
 
 Figures that rest on the typical-only SRAM and register-file views, timing
 through the macros, power and IR drop among them, are estimates. Every run is
 recorded in [runs/runs.rst](runs/runs.rst), and `runs/signoff.csv` holds the
-figures of the release-1.0 sign-off. A rehearsal of `.ci/run` at commit
+figures of the release-1.1 sign-off. A rehearsal of `.ci/run` at commit
 5bb844d in a fresh clone with an empty HOME passed in 12 minutes.
 
 ## Tools
@@ -118,7 +110,7 @@ It runs the stage key cases, the bench, coverage and mutants on the RTL under
 `signoff`, the flow through global placement, `signoff run --early` on the
 placed database and the floorplan and scan check. Other targets: `make bench`,
 `make mutants`, `make model` (Murphi, outside CI), `make xprop` (four-state
-reset check), `make scan-shift`, `make layout-checks`, `make clock-layer-causes` (a report of what keeps clock wire off its layers), `make grt-skew` (the skew estimated on the global routes, before detailed routing), `make handoff` (GDS,
+reset check), `make scan-shift`, `make layout-checks`, `make clock-layer-causes` (a report of what keeps clock wire off its layers), `checks/route_violation_causes.py` and `checks/held_pin_access.py` with `checks/pin_access_points.tcl` (reports of route violations beside held clock wiring and of signal pins under it, run route-9), `make grt-skew` (the skew estimated on the global routes, before detailed routing), `make handoff` (GDS,
 LEF, Liberty, netlist, SPEF, SDC and pin order in `build/handoff`),
 `make handoff-check` (the views read back and held to one another), and the
 flow stages in `flow/flow.mk` (`synth`, `floorplan`, `place`, `cts`, `grt`,
@@ -126,7 +118,7 @@ flow stages in `flow/flow.mk` (`synth`, `floorplan`, `place`, `cts`, `grt`,
 changes (Brayer-MSU design plan, Flow stages). `make signoff` rebuilds
 everything from a clean checkout to GDS, the timing ECO included, and runs
 `signoff` (with `--record`, into `runs/signoff.csv`) and the project's own
-checks. From an empty `build/` it took 1 h 24 min in release-1.0, and it
+checks. From an empty `build/` it took 1 h 39 min in release-1.1, and it
 runs outside CI.
 
 `build/` holds every result and is never committed.
