@@ -277,3 +277,14 @@ where no finding lies; it mended one trunk net in place here, and a future
 netlist could see a trunk net rerouted off its layers, which the own check
 would then fail. The leaf step's time grew from 4 to 8 minutes with the
 windows.
+
+Final head
+----------
+
+The commits after 7da6cb3 change records and documents only. In a clean
+clone of a705c10 with ``build/`` linked to the release-1.1 build, ``make -n
+layout`` reports every stage up to date with the release build's keys
+(synth 4de49878d3e3, floorplan c7e7a75943ee, place 0b1eb5e62fb5, cts
+a7748cc093bf, grt a173966927ab, route 1c597f781c97, final 6763bcaab4ff, eco
+75a3235efa25), so the release build is the build of the final head. A
+second ``make signoff`` from an empty build of the final head was not run.
