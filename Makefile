@@ -76,7 +76,7 @@ signoff: layout
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
 	python3 checks/check_floorplan.py || status=1; \
 	for target in floorplan-check-cases layout-checks layout-check-cases open-pin-cases scan-shift xprop handoff \
-	    handoff-check handoff-check-cases; do \
+	    handoff-check handoff-check-cases repair-guard-cases; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status

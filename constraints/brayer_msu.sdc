@@ -14,8 +14,24 @@ if {$mode ni {func shift flow}} {
   error "brayer_msu.sdc: unknown mode $mode"
 }
 
+# SPEED GRADE
+# One layout serves both grades of core_clk: 800 MHz (1250 ps) and 900 MHz
+# (1111 ps, 10/9 ns rounded down). The port budgets stay in picoseconds at
+# both, since the logic outside the block does not get faster.
+if {[info exists ::MSU_GRADE]} {
+  set grade $::MSU_GRADE
+} elseif {[info exists ::env(MSU_GRADE)]} {
+  set grade $::env(MSU_GRADE)
+} else {
+  set grade 800
+}
+if {![dict exists {800 1250 900 1111} $grade]} {
+  error "brayer_msu.sdc: unknown speed grade $grade"
+}
+set grade_period [dict get {800 1250 900 1111} $grade]
+
 # CLOCKS
-set core_period [expr {$mode eq "shift" ? 10000 : 1250}]
+set core_period [expr {$mode eq "shift" ? 10000 : $grade_period}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 38 [all_clocks]
@@ -126,7 +142,7 @@ set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
 
 # In the flow mode scan_en is left free only so that the scan paths get hold
 # repair. Its setup paths exist in no real mode (func holds it at 0, shift
-# times it at 10 ns), and at 1.25 ns they would pull the repair toward the
+# times it at 10 ns), and at one core period they would pull the repair toward the
 # clock gates' enables and the ring flops, so they are not timed there.
 if {$mode eq "flow"} {
   set_false_path -setup -from [get_ports scan_en]
@@ -138,8 +154,9 @@ if {$mode eq "flow"} {
 # are held stable while the other side captures them. Bound every crossing
 # path to one core period, from launch to capture without clock latency, so
 # the captured data settles within one cycle of the synchronized request.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# The bound is the grade's core period in every mode.
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # Hold has no meaning between asynchronous clocks, and the handshake keeps the
 # data stable around the capture edge.

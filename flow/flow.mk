@@ -242,6 +242,17 @@ open-pin-cases:
 	  status=$$?; grep -E '^(ok|FAIL)  ' $(MSU_CASES)/open_net.log; \
 	  test $$status = 0 && test $$(grep -c '^ok    ' $(MSU_CASES)/open_net.log) = 2
 
+# The clock layer stop of the route repair (net_wires.tcl) must pass the
+# repaired database and a short trunk jog, and stop on a trunk piece on M4
+# longer than 1.0 um and on a leaf wire on M6.
+.PHONY: repair-guard-cases
+repair-guard-cases:
+	mkdir -p $(MSU_CASES)
+	GOOD_ODB=$(MSU_RESULTS)/5_2_route.odb MSU_FLOW_DIR=$(MSU_ROOT)/flow \
+	  openroad -no_init -no_splash -exit $(MSU_ROOT)/tests/cases/route_repair_guard.tcl > $(MSU_CASES)/route_repair_guard.log 2>&1; \
+	  status=$$?; grep -E '^(ok|FAIL)  ' $(MSU_CASES)/route_repair_guard.log; \
+	  test $$status = 0 && test $$(grep -c '^ok    ' $(MSU_CASES)/route_repair_guard.log) = 4
+
 # The floorplan check must fail on a turned macro and on a moved outline.
 .PHONY: floorplan-check-cases
 floorplan-check-cases:
@@ -356,3 +367,21 @@ handoff-check-cases:
 	    echo "FAIL  handoff_$$name: the check did not run, see $(MSU_CASES)/handoff_$$name.txt"; exit 1; \
 	  fi; \
 	done
+
+# SPEED GRADE PATHS
+# The setup endpoints of one corner at a grade, grouped by start and end
+# unit, with the make-up of the worst paths. By default on sign-off's final
+# database and slow extraction; MSU_PATHS_SPEF=global or placement estimates
+# the parasitics of an earlier stage's database instead.
+MSU_PATHS_GRADE  ?= 900
+MSU_PATHS_CORNER ?= SS
+MSU_PATHS_ODB    ?= $(MSU_ROOT)/build/signoff/brayer_msu/layout/final.odb
+MSU_PATHS_SPEF   ?= $(MSU_ROOT)/build/signoff/brayer_msu/parasitics/$(MSU_PATHS_CORNER).spef
+MSU_PATHS_OUT    ?= $(MSU_WORK)/paths/$(MSU_PATHS_GRADE)_$(MSU_PATHS_CORNER)
+.PHONY: grade-paths
+grade-paths:
+	mkdir -p $(MSU_PATHS_OUT)
+	MSU_ODB=$(MSU_PATHS_ODB) MSU_SPEF=$(MSU_PATHS_SPEF) MSU_GRADE=$(MSU_PATHS_GRADE) \
+	  MSU_CORNER=$(MSU_PATHS_CORNER) MSU_OUT=$(MSU_PATHS_OUT) \
+	  openroad -no_init -no_splash -exit -threads 4 $(MSU_ROOT)/checks/grade_paths.tcl > $(MSU_PATHS_OUT)/sta.log 2>&1
+	python3 $(MSU_ROOT)/checks/grade_paths.py $(MSU_PATHS_OUT) | tee $(MSU_PATHS_OUT)/table.txt

@@ -1,7 +1,7 @@
-# NET WIRES: SHAPES AND OPEN PINS
+# NET WIRES: SHAPES, OPEN PINS AND CLOCK LAYERS
 # Procedures that the route steps share (trunk_route.tcl, leaf_route.tcl,
-# route.tcl, clock_hold.tcl): the shapes of a net's wire, and the pins that
-# its wire does not join.
+# route.tcl, route_repair.tcl, clock_hold.tcl): the shapes of a net's wire,
+# the pins that its wire does not join, and the layers of clock wire.
 #
 # This file was the ECO's routing of changed nets (eco_route.tcl). That
 # routing held every other net as special wires, which the detailed router
@@ -124,4 +124,47 @@ proc msu_open_pins {net} {
     if {[msu_find parent $pin_node($name)] != $first} { lappend open $name }
   }
   return $open
+}
+
+# Stops the session when clock wire leaves its layers, by the rule of the
+# clock-layer item of checks/check_layout.py: a trunk segment off M6 and M7
+# may be at most 1.0 um long (the longer side of its shape), and a leaf
+# segment or via reaches no layer above M5. Takes net names, trunk and leaf.
+proc msu_check_clock_layers {block trunk leaves} {
+  set dbu [$block getDbUnitsPerMicron]
+  set faults {}
+  foreach name $trunk {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [msu_wire_shapes $wire] {
+      lassign $shape layer x1 y1 x2 y2
+      if {$layer eq "via" || [$layer getName] in {M6 M7}} continue
+      set length [expr {max($x2 - $x1, $y2 - $y1) / double($dbu)}]
+      if {$length > 1.0} {
+        lappend faults [format "%s %s %.2f um" $name [$layer getName] $length]
+      }
+    }
+  }
+  foreach name $leaves {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [msu_wire_shapes $wire] {
+      if {[lindex $shape 0] eq "via"} {
+        set via [lindex $shape 1]
+        set layers [list [$via getBottomLayer] [$via getTopLayer]]
+      } else {
+        set layers [list [lindex $shape 0]]
+      }
+      foreach layer $layers {
+        if {[$layer getType] ne "ROUTING" || [$layer getName] in {M1 M2 M3 M4 M5}} continue
+        lappend faults "$name [$layer getName]"
+      }
+    }
+  }
+  if {[llength $faults] > 10} {
+    set faults [concat [lrange $faults 0 9] [list "[expr {[llength $faults] - 10}] more"]]
+  }
+  if {[llength $faults]} {
+    utl::error FLW 929 "Route repair: clock wire off its layers: [join $faults {, }]"
+  }
 }

@@ -14,8 +14,10 @@
 # route-9 gave clknet_4_8__leaf_core_clk a 6.76 um run on M4. Without them it
 # may still mend a trunk net in place where a finding lies (route-9: one
 # trunk net, clknet_leaf_32_core_clk, changed, and the clock layers held).
-# Each clock net that changed is named here, a leaf above M5 too, and
-# checks/check_layout.py judges the layers.
+# Each clock net that changed is named here. The step stops when a changed
+# trunk net has a piece off M6 and M7 longer than an access jog, or a rerouted
+# leaf net has wire above M5, by the rule that checks/check_layout.py applies
+# at the end of the build, hours later.
 set msu_step_start [clock seconds]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_signal.odb 5_1_grt.sdc
@@ -62,7 +64,6 @@ foreach {net guides} $aside {
 set changed {}
 set opens 0
 set rerouted {}
-set high {}
 foreach net [concat $trunk $leaves] {
   set name [$net getName]
   set wire [$net getWire]
@@ -71,17 +72,6 @@ foreach net [concat $trunk $leaves] {
       lappend changed $name
     } else {
       lappend rerouted $name
-      foreach shape [msu_wire_shapes $wire] {
-        if {[lindex $shape 0] eq "via"} {
-          set layer [[[lindex $shape 1] getTopLayer] getName]
-        } else {
-          set layer [[lindex $shape 0] getName]
-        }
-        if {$layer ni {M1 M2 M3 M4 M5}} {
-          lappend high $name
-          break
-        }
-      }
     }
   }
   if {[llength [msu_open_pins $net]]} {
@@ -96,9 +86,7 @@ if {[llength $changed]} {
   utl::warn FLW 922 "Route repair: [llength $changed] trunk nets changed: [lrange $changed 0 19]"
 }
 utl::info FLW 925 "Route repair: [llength $rerouted] leaf nets rerouted: [lrange $rerouted 0 19]"
-if {[llength $high]} {
-  utl::warn FLW 926 "Route repair: leaf nets rerouted above M5: $high"
-}
+msu_check_clock_layers $block $changed $rerouted
 
 set violations 0
 if {[file exists $drc]} {

@@ -1,6 +1,11 @@
-include = "signoff/brayer_msu.limits.toml"
+include = ["signoff/brayer_msu.limits.toml", "signoff/grade_$grade.toml"]
 design = "design.json"
 patience = 4
+
+# SPEED GRADE
+# core_clk at 800 MHz (grade 800) or 900 MHz (-D grade=900), one layout for both.
+[vars]
+grade = "800"
 
 [files]
 synth = "build/flow/results/1_2_yosys.v"
@@ -11,10 +16,12 @@ gds = "build/flow/eco/results/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/brayer_msu.sdc"]
+vars = { MSU_GRADE = "$grade" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/brayer_msu.sdc"]
+vars = { MSU_GRADE = "$grade" }
 
 # MACROS
 [[macro]]
