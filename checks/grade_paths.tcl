@@ -2,7 +2,8 @@
 # routed or placed database, for checks/grade_paths.py. Run by
 # openroad -exit -no_init with these environment variables:
 #   MSU_ODB     the database
-#   MSU_SPEF    extracted parasitics, or "global" or "placement" to estimate them
+#   MSU_SPEF    extracted parasitics, or "global", "tree" (placed with its clock
+#               tree) or "placement" (ideal clocks) to estimate them
 #   MSU_GRADE   800 or 900
 #   MSU_CORNER  SS, TT or FF
 #   MSU_OUT     folder for endpoints.tsv and worst.rpt
@@ -40,7 +41,7 @@ read_db $::env(MSU_ODB)
 if {$::env(MSU_SPEF) eq "global"} {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   estimate_parasitics -global_routing
-} elseif {$::env(MSU_SPEF) eq "placement"} {
+} elseif {$::env(MSU_SPEF) in {placement tree}} {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   estimate_parasitics -placement
 } else {
@@ -48,13 +49,16 @@ if {$::env(MSU_SPEF) eq "global"} {
 }
 
 # CONSTRAINTS
-# The func mode of sign-off, with the tree built and the clocks propagated.
+# The func mode of sign-off. Before the tree (placement) the clocks stay
+# ideal, after it they are propagated.
 set ::SIGNOFF_MODE func
 set ::MSU_GRADE $::env(MSU_GRADE)
-set ::clock_tree_built 1
+set ::clock_tree_built [expr {$::env(MSU_SPEF) ne "placement"}]
 source /opt/signoff/sdc.tcl
 source $root/constraints/brayer_msu.sdc
-set_propagated_clock [all_clocks]
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 # ENDPOINTS
 # Every setup endpoint within MSU_SLACK_MAX ps (default 60) of failing, with

@@ -58,7 +58,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 800 MHz
+     - core clock, 800 MHz or 900 MHz (see Speed grades)
    * - ``core_rst_n``
      - in
      - 1
@@ -817,6 +817,53 @@ training updates therefore satisfy ``groups + 2 x updates >= cycles``, which
 is 6.4 G micro-ops/s at full rate. With three groups ahead the gate stays open
 while some cluster has at least 40 credits. With ``CLUSTER_CREDITS`` at 64,
 full rate then needs one cluster with no more than 24 credits outstanding.
+
+Speed grades
+============
+
+The chip locks its core clocks to one eighth of the memory data rate, so
+one layout of the unit serves two grades: 800 MHz at 6,400 MT/s and 900 MHz
+at 7,200 MT/s. Function, cycle behaviour, macros, outline and pins are the
+same at both. The logic outside the unit is the same too, so the port
+budgets stay in picoseconds and do not shrink with the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - 800 MHz
+     - 900 MHz
+   * - ``core_clk`` period
+     - 1250 ps
+     - 1111 ps (10/9 ns, rounded down)
+   * - setup and hold uncertainty
+     - 38 ps and 8 ps
+     - 38 ps and 8 ps
+   * - west inputs, west outputs
+     - 500 ps, 560 ps
+     - 500 ps, 560 ps
+   * - east outputs, north inputs
+     - 680 ps, 625 ps
+     - 680 ps, 625 ps
+   * - ring ports on ``ring_clk`` (100 MHz), scan shift (100 MHz)
+     - 4 ns
+     - 4 ns
+   * - bound on the crossings (``set_max_delay``)
+     - 1250 ps
+     - 1111 ps
+   * - latency, west input register to east output register
+     - five cycles
+     - five cycles
+
+At both grades setup and hold are met at SS (0.63 V, 100 C) with 5% OCV on
+the extracted layout, and hold also at FF. Every other target holds at both:
+signal slew at most 320 ps at SS and FF, clock slew, skew under 80 ps,
+SLVT at most 25% of cells, static IR drop under 3% on each rail, the clock
+trunk on M6 and M7 with the leaves on M2 to M5, no wire on the reserved
+tracks, padding, a buffer at every switching port, DRC and LVS, and hand-off
+views that read back. Power on the workload is given at TT for both grades.
+The constraints take the grade from ``MSU_GRADE`` (800 by default), and the
+layout is built at 900.
 
 Register ring
 =============

@@ -15,6 +15,9 @@ export SDC_FILE           = $(MSU_ROOT)/constraints/brayer_msu.sdc
 # get hold repair; sign-off holds it by case analysis in each mode.
 export MSU_SDC_MODE = flow
 
+# The layout is built at the 900 MHz grade and signed off at both grades.
+export MSU_GRADE = 900
+
 # MACROS
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
                          $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
@@ -31,7 +34,7 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MSU_FAST_MACRO_LIBS)
 
 # SYNTHESIS
-export ABC_CLOCK_PERIOD_IN_PS = 1250
+export ABC_CLOCK_PERIOD_IN_PS = 1111
 export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
 

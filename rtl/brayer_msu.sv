@@ -94,6 +94,7 @@ module brayer_msu
   logic         sp_load_wv;
   logic         train_wr_ssit;
   logic [7:0]   train_wr_ssit_word;
+  logic         train_wr_ssit_store;
   logic [31:0]  train_wr_ssit_data;
   logic         train_wr_sp;
   logic [7:0]   train_wr_sp_word;
@@ -133,6 +134,8 @@ module brayer_msu
   logic [MEM_SLOTS-1:0][2:0]        slot_reg_cluster;
   logic [MEM_SLOTS-1:0]             ssid_valid;
   logic [MEM_SLOTS-1:0][6:0]        ssid;
+  logic [MEM_SLOTS-1:0][15:0]       ssid_low;
+  logic [MEM_SLOTS-1:0][7:0]        ssid_high;
   logic [MEM_SLOTS-1:0]             sp_valid;
   logic [MEM_SLOTS-1:0][2:0]        sp_slice;
 
@@ -140,7 +143,6 @@ module brayer_msu
   logic [MEM_SLOTS-1:0][8:0]        lfst_read_tag;
   logic [MEM_SLOTS-1:0][2:0]        lfst_read_cluster;
   logic [MEM_SLOTS-1:0]             lfst_write_enable;
-  logic [MEM_SLOTS-1:0][6:0]        lfst_write_id;
   logic [MEM_SLOTS-1:0][8:0]        lfst_write_tag;
   logic [MEM_SLOTS-1:0][2:0]        lfst_write_cluster;
 
@@ -247,6 +249,8 @@ module brayer_msu
     .lookup_index        (ssit_lookup_index),
     .ssid_valid_q        (ssid_valid),
     .ssid_q              (ssid),
+    .ssid_low_q          (ssid_low),
+    .ssid_high_q         (ssid_high),
     .train_rd            (train_rd),
     .train_rd_load_word  (train_rd_load_ssit_word),
     .train_rd_store_word (train_rd_store_ssit_word),
@@ -256,6 +260,7 @@ module brayer_msu
     .store_wv            (ssit_store_wv),
     .train_wr            (train_wr_ssit),
     .train_wr_word       (train_wr_ssit_word),
+    .train_wr_store      (train_wr_ssit_store),
     .train_wr_data       (train_wr_ssit_data),
     .clear               (clear_periodic | clear_all)
   );
@@ -284,13 +289,13 @@ module brayer_msu
     .clk           (core_clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .rob_head_q    (rob_head_q),
-    .read_id       (ssid),
+    .rob_head      (rob_head),
+    .slot_low      (ssid_low),
+    .slot_high     (ssid_high),
     .read_live     (lfst_read_live),
     .read_tag      (lfst_read_tag),
     .read_cluster  (lfst_read_cluster),
     .write_enable  (lfst_write_enable),
-    .write_id      (lfst_write_id),
     .write_tag     (lfst_write_tag),
     .write_cluster (lfst_write_cluster),
     .invalidate    (lfst_inv),
@@ -314,7 +319,6 @@ module brayer_msu
     .read_tag            (lfst_read_tag),
     .read_cluster        (lfst_read_cluster),
     .write_enable        (lfst_write_enable),
-    .write_id            (lfst_write_id),
     .write_tag           (lfst_write_tag),
     .write_cluster       (lfst_write_cluster),
     .open                (open),
@@ -414,6 +418,7 @@ module brayer_msu
     .sp_load_wv               (sp_load_wv),
     .train_wr_ssit            (train_wr_ssit),
     .train_wr_ssit_word       (train_wr_ssit_word),
+    .train_wr_ssit_store      (train_wr_ssit_store),
     .train_wr_ssit_data       (train_wr_ssit_data),
     .train_wr_sp              (train_wr_sp),
     .train_wr_sp_word         (train_wr_sp_word),

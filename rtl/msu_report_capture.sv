@@ -9,28 +9,24 @@ module msu_report_capture (
   output logic [255:0] report_data
 );
 
-  logic [7:0] report_valid;
-
   // PORT REGISTERS
+  // The kind is decoded ahead of the register, where the port budget leaves
+  // room, so that the training queue's admission starts from the flops.
+  // Kinds 0 (none) and 3 (reserved) are dropped here, so no later stage sees them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      report_valid <= '0;
+      violation <= '0;
+      misforward <= '0;
     end else begin
-      report_valid <= rpt_valid;
+      for (int k = 0; k < 8; k++) begin
+        violation[k] <= rpt_valid[k] && rpt_data[32*k+msu_pkg::RPT_KIND +: 2] == msu_pkg::RPT_VIOLATION;
+        misforward[k] <= rpt_valid[k] && rpt_data[32*k+msu_pkg::RPT_KIND +: 2] == msu_pkg::RPT_MISFORWARD;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     report_data <= rpt_data;
-  end
-
-  // KIND DECODE
-  // Kinds 0 (none) and 3 (reserved) are dropped here, so no later stage sees them.
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      violation[k] = report_valid[k] && report_data[32*k+msu_pkg::RPT_KIND +: 2] == msu_pkg::RPT_VIOLATION;
-      misforward[k] = report_valid[k] && report_data[32*k+msu_pkg::RPT_KIND +: 2] == msu_pkg::RPT_MISFORWARD;
-    end
   end
 
 endmodule

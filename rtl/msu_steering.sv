@@ -21,7 +21,6 @@ module msu_steering
   input  logic [MEM_SLOTS-1:0][8:0]       read_tag,
   input  logic [MEM_SLOTS-1:0][2:0]       read_cluster,
   output logic [MEM_SLOTS-1:0]            write_enable,
-  output logic [MEM_SLOTS-1:0][6:0]       write_id,
   output logic [MEM_SLOTS-1:0][8:0]       write_tag,
   output logic [MEM_SLOTS-1:0][2:0]       write_cluster,
 
@@ -79,7 +78,6 @@ module msu_steering
   always_comb begin
     for (int j = 0; j < MEM_SLOTS; j++) begin
       write_enable[j] = stage2_valid && leader[j];
-      write_id[j] = ssid[j];
       write_tag[j] = slot_tag[j];
       for (int i = j + 1; i < MEM_SLOTS; i++) begin
         if (slot_store[i] && same_set[i][j]) begin

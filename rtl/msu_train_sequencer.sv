@@ -35,6 +35,7 @@ module msu_train_sequencer #(
   input  logic        sp_load_wv,
   output logic        train_wr_ssit,
   output logic [7:0]  train_wr_ssit_word,
+  output logic        train_wr_ssit_store,   // train_wr_ssit_word is the store's
   output logic [31:0] train_wr_ssit_data,
   output logic        train_wr_sp,
   output logic [7:0]  train_wr_sp_word,
@@ -260,6 +261,7 @@ module msu_train_sequencer #(
 
   assign train_wr_ssit = state == TABLE_WRITE && (load_cleared || new_set || load_joins || store_joins);
   assign train_wr_ssit_word = store_joins ? store_ssit_index[9:2] : load_ssit_index[9:2];
+  assign train_wr_ssit_store = store_joins;
   assign train_wr_ssit_data = ssit_data;
   assign train_wr_sp = state == TABLE_WRITE;
   assign train_wr_sp_word = load_sp_index[10:3];

@@ -66,3 +66,9 @@ reason = "counter snapshot held while the request is up, captured on the synchro
 top = "msu_clear_timer_tb"
 files = ["tb/msu_clear_timer_tb.sv"]
 plusargs = ["+test=intervals", "+test=off"]
+
+# STORE JOIN BENCH
+[[extra_bench]]
+top = "msu_store_join_tb"
+files = ["tb/msu_store_join_tb.sv"]
+plusargs = ["+test=store_join", "+test=store_join +ssit_seed=2a5"]
