@@ -70,10 +70,14 @@ layout:
 	$(MAKE) synth floorplan place cts grt route final eco
 
 # Every step runs even after a failure, and the target fails if any did.
-# The sign-off figures go to runs/signoff.csv (--record).
+# The one layout is signed off at both speed grades, 800 MHz (brayer_msu)
+# and 900 MHz (brayer_msu-900); the figures go to runs/signoff.csv (--record).
+# The own checks do not depend on the period; the hand-off views carry the
+# grade of the build.
 signoff: layout
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
+	signoff run $(CONFIG) -D grade=900 -j $(SIGNOFF_CORES) --record || status=1; \
 	python3 checks/check_floorplan.py || status=1; \
 	for target in floorplan-check-cases layout-checks layout-check-cases open-pin-cases scan-shift xprop handoff \
 	    handoff-check handoff-check-cases repair-guard-cases; do \

@@ -353,3 +353,25 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 0 router violations; routing, drc and lvs pass
      - 7,364 cell area, 52,867 cells
      - `route-9 <route-9.rst>`_
+   * - grade-0 (release 1.1 at 900 MHz)
+     - 22a2cc2 (build of 7da6cb3)
+     - release-1.1's routed database read with core_clk at 1111 ps:
+       724 failing endpoints, 407 in the cycle-3 loop
+     - -105.2
+     - -36,800
+     - +8.2 (FF)
+     - n/a
+     - n/a
+     - 52,867 cells
+     - `grade-0 <grade-0.rst>`_
+   * - grade-1 (build g3, global route)
+     - f7f2597
+     - RTL and repair at 1111 ps: predecoded set IDs, flopped live bits,
+       report kind and word-valid paths; placed -67.8, after the tree -14.6
+     - -1.6 (own script), +2.0 (flow's report)
+     - -1.6
+     - +33.1 (SS), +15.0 (FF), flow's report
+     - 0
+     - n/a
+     - 7,338 cell area, 50,031 cells, 16.8% SLVT
+     - `grade-1 <grade-1.rst>`_
