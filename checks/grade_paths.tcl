@@ -23,7 +23,8 @@ set corner $::env(MSU_CORNER)
 set libs {}
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
-    set found [glob -nocomplain $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+    set date [dict get {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} $group]
+    set found [glob -nocomplain $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib*]
     if {[llength $found] != 1} {
       error "grade_paths.tcl: no single $group $vt $corner library in $nldm"
     }

@@ -385,3 +385,16 @@ grade-paths:
 	  MSU_CORNER=$(MSU_PATHS_CORNER) MSU_OUT=$(MSU_PATHS_OUT) \
 	  openroad -no_init -no_splash -exit -threads 4 $(MSU_ROOT)/checks/grade_paths.tcl > $(MSU_PATHS_OUT)/sta.log 2>&1
 	python3 $(MSU_ROOT)/checks/grade_paths.py $(MSU_PATHS_OUT) | tee $(MSU_PATHS_OUT)/table.txt
+
+# The worst input and output path slacks of the hand-off views at both
+# grades, setup at the slow corner and hold at the fast one.
+.PHONY: port-slacks
+port-slacks:
+	mkdir -p $(MSU_CASES)
+	for grade in 800 900; do for corner in slow fast; do \
+	  MSU_VIEWS=$(abspath $(MSU_HANDOFF_DIR)) MSU_CORNER=$$corner MSU_GRADE=$$grade \
+	    openroad -no_init -no_splash -exit -threads 4 $(MSU_ROOT)/checks/port_slacks.tcl \
+	    > $(MSU_CASES)/port_slacks_$${grade}_$$corner.log 2>&1 || exit 1; \
+	  grep '^port_slack ' $(MSU_CASES)/port_slacks_$${grade}_$$corner.log | grep -q . || exit 1; \
+	  grep '^port_slack ' $(MSU_CASES)/port_slacks_$${grade}_$$corner.log; \
+	done; done
