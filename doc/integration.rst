@@ -3,7 +3,7 @@ Integration notes
 =================
 
 ``brayer_msu`` is the dependence-predicted memory steering unit of the core.
-In each ``core_clk`` cycle (800 MHz) it can take a group of eight micro-ops
+In each ``core_clk`` cycle (800 MHz, or 900 MHz in the faster speed grade) it can take a group of eight micro-ops
 from rename on its west edge, and it sends the steered group out of its east
 edge five cycles later. Slice reports and credit returns enter on the north
 edge. The register ring (``ring_clk``, 100 MHz) and the scan ports use the
@@ -54,7 +54,9 @@ instance.
    * - ``brayer_msu_func.sdc``, ``brayer_msu_shift.sdc``
      - constraints of the modes ``func`` and ``shift``, written out whole
      - ``write_sdc`` after ``constraints/brayer_msu.sdc`` is read in that
-       mode
+       mode at the build's grade (``MSU_GRADE``, 900); reading
+       ``constraints/brayer_msu.sdc`` with ``MSU_GRADE=800`` gives the
+       800 MHz grade
    * - ``brayer_msu_slow.lib``, ``brayer_msu_fast.lib``
      - timing models of mode ``func`` at SS and FF (libraries
        ``brayer_msu_slow`` and ``brayer_msu_fast``)
@@ -265,7 +267,7 @@ Clocks and port budgets
      - tree
    * - ``core_clk``
      - middle of the west edge, M6
-     - 1,250
+     - 1,250 at 800 MHz, 1,111 at 900 MHz
      - 10,000
      - root buffer in the centre of the core, trunk on M6 and M7 off the
        reserved tracks, leaves on M2 to M5. The macros are leaves of the
@@ -280,9 +282,9 @@ Clocks and port budgets
 The two clocks are asynchronous. The SDC sets an uncertainty of 38 ps for
 setup and 8 ps for hold, and derates cells and nets by 5% early and late
 (10% on the macros). In the modes func and shift its only exceptions are
-the crossings between the clocks. They are bounded by ``set_max_delay 1250
--ignore_clock_latency`` and have ``set_false_path -hold``, both in both
-directions. The
+the crossings between the clocks. They are bounded by ``set_max_delay
+-ignore_clock_latency`` at one core period of the grade (1250 or 1111 ps)
+and have ``set_false_path -hold``, both in both directions. The
 configuration bundle and the counter snapshot are held stable under a
 request and acknowledge handshake while the other side captures them.
 

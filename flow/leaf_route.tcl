@@ -74,6 +74,35 @@ foreach net [$block getNets] {
 utl::info FLW 960 "Clock leaves: [llength $leaves] nets routed alone, [expr {[llength $held] / 4}] trunk nets held,\
   [llength $windows] M2 pin windows, [llength $closed] M2 obstructions, [expr {[llength $aside] / 2}] signal nets set aside"
 
+# LEAVES ON M2 TO M5
+# The global router may give a leaf a guide on M6 or M7, since the clock
+# layers reach M7 for the trunk (grade-1's build: clknet_leaf_61 of the
+# register tree, which the detailed router then followed onto M6). Such a
+# guide is moved to the layer of the same direction two below (M4 or M5).
+# The router keeps its full layer range: limited to M2 to M5 it did not
+# converge (220 violations after 50 iterations in route-10).
+set tech [[ord::get_db] getTech]
+set lowered 0
+foreach net $leaves {
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [[$guide getLayer] getName] [[$guide getViaLayer] getName] [$guide getBox] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  if {![regexp {M[67]} [lmap guide $guides {lrange $guide 0 1}]]} continue
+  $net clearGuides
+  foreach guide $guides {
+    lassign $guide layer via_layer box congested jumper connected
+    set layer [string map {M6 M4 M7 M5} $layer]
+    set via_layer [string map {M6 M4 M7 M5} $via_layer]
+    set new [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] $box $congested]
+    $new setIsJumper $jumper
+    $new setIsConnectedToTerm $connected
+  }
+  incr lowered
+}
+utl::info FLW 967 "Clock leaves: guides above M5 moved down on $lowered leaf nets"
+
 set leaf_drc $::env(REPORTS_DIR)/5_2_leaf_drc.rpt
 detailed_route -output_drc $leaf_drc -droute_end_iter 64 -verbose 1
 foreach obstruction $closed { odb::dbObstruction_destroy $obstruction }
