@@ -18,7 +18,36 @@ and south edges, the in-flight load table in the north-east.*
 
 ## Status
 
-**Release 1.1: signed off.** The figures below come from the release build,
+**Release 1.2 (a 900 MHz speed grade of the same layout): in progress, not
+signed off.** Release 1.1 stands as the signed-off release at 800 MHz.
+
+- The constraints take a speed grade (`MSU_GRADE`, 800 or 900), and the
+  sign-off configuration a variant (`signoff run signoff/brayer_msu.toml
+  -D grade=900`, named `brayer_msu-900`, with a goal of `period_ns` at most
+  1.1112). `make signoff` runs both grades on one layout, which is built at
+  900 MHz. The grade's targets are in the interface notes (Brayer-MSU
+  interface, Speed grades).
+- Release 1.1 read at 900 MHz: setup -105.2 ps, 724 failing endpoints, 407
+  of them in the cycle-3 loop ([runs/grade-0.rst](runs/grade-0.rst)).
+- RTL changes without a change of cycle behaviour (predecoded set IDs for
+  the last-store table, live bits flopped against the next ROB head, the
+  report kind decoded ahead of its register, the store-set table's
+  word-valid flops read through both training words) and repair at 1111 ps
+  brought the build to -14.6 ps after the tree and -1.6 ps at global route,
+  with no overflow and 16.8% SLVT ([runs/grade-1.rst](runs/grade-1.rst),
+  commit f7f2597). The locked bench, the coverage and the mutants pass on
+  the new RTL; a new bench (`tb/msu_store_join_tb.sv`) catches a store-word
+  mutant that the locked bench missed.
+- The detailed route of that build is record route-10
+  ([runs/route-10.rst](runs/route-10.rst)); its leaf step now lowers leaf
+  guides above M5. The route stage's repair step now stops when it moves a
+  trunk or leaf net off its layers (`make repair-guard-cases`).
+- Open: the routed and extracted figures at both grades, the hand-off views
+  at 900 MHz and a `make signoff` from an empty build in a clean clone.
+
+### Release 1.1
+
+**Release 1.1: signed off at 800 MHz.** The figures below come from the release build,
 release-1.1: `make signoff` from an empty `build/` in a clean clone of commit
 7da6cb3, then `signoff run --release` on that build
 ([runs/route-9.rst](runs/route-9.rst), section Release build).
