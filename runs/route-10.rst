@@ -34,3 +34,49 @@ stop still judge the layers. The trunk step was not run again: its database
 (``5_2_trunk.odb``, 8.4 min, 16.1 GB) was reused, and the route stage of
 this build ran its last three steps on the command line (``MSU_RUN_route``
 given to make), so its key differs from the default's.
+
+Route steps
+-----------
+
+At twelve threads, from the flow's own step lines (FLW-0930):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - route-10
+     - release-1.1
+   * - trunk
+     - 8.4 min, 16.1 GB
+     - 7.6 min, 15.9 GB
+   * - leaves
+     - 9.3 min, 16.8 GB
+     - 7.7 min, 16.4 GB
+   * - signals
+     - 26.6 min, 22.8 GB (violations 17,356, 3,284, 2,534 ... 0)
+     - 19.6 min, 22.6 GB
+   * - repair
+     - 12.5 min, 21.0 GB; 0 trunk nets changed, 5 leaf nets rerouted,
+       0 violations; the layer stop did not fire
+     - 9.7 min, 22.1 GB
+
+The route stage took 56.8 min in its four steps (release 1.1: 44.6 min).
+
+Final stage
+-----------
+
+With ``MSU_RUN_route`` given on make's command line, the final stage's
+``do-finish`` started a nested make of the flow that no longer had this
+build's folders, and it began the flow again from synthesis in the flow's
+default results folder, stopping in its tree step
+(``FLW-0968 Scan chain 0 breaks after 0 flops``). The final stage's
+``5_3_fillcell`` and ``5_route`` had been written by then. ``do-finish`` and
+``do-gds`` were then run alone with the stage's own command line from the
+log, and the ECO by ``make run-eco``, which skips the stage keys. A build
+from an empty folder runs every stage through make and does not meet this.
+
+The flow's report of the final stage (extracted parasitics, 900 MHz)::
+
+    [INFO FLW-0971] 6_final: slow   setup wns      3.9 tns        0.0  hold wns     31.8 tns        0.0 (ps)
+    [INFO FLW-0971] 6_final: fast   setup wns    237.5 tns        0.0  hold wns      6.9 tns        0.0 (ps)
+    [INFO FLW-0971] 6_final: cells 50031  cell area 7338.1 um2  slvt 8390 (16.8%)
