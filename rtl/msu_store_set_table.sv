@@ -102,7 +102,7 @@ module msu_store_set_table
   end
 
   ap_write_word: assert property (@(posedge clk) disable iff (!rst_n)
-    train_wr |-> train_wr_word == (train_wr_store ? train_rd_store_word : train_rd_load_word));
+    !train_wr || train_wr_word == (train_wr_store ? train_rd_store_word : train_rd_load_word));
 
   // ENTRY SELECT
   logic [MEM_SLOTS-1:0]                    lookup_q;
