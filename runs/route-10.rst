@@ -80,3 +80,41 @@ The flow's report of the final stage (extracted parasitics, 900 MHz)::
     [INFO FLW-0971] 6_final: slow   setup wns      3.9 tns        0.0  hold wns     31.8 tns        0.0 (ps)
     [INFO FLW-0971] 6_final: fast   setup wns    237.5 tns        0.0  hold wns      6.9 tns        0.0 (ps)
     [INFO FLW-0971] 6_final: cells 50031  cell area 7338.1 um2  slvt 8390 (16.8%)
+
+Sign-off at both grades
+-----------------------
+
+``signoff run signoff/brayer_msu.toml --record`` and the same with
+``-D grade=900``, on the ECO's database (setup +3.9 ps at SS, hold +8.5 ps
+at FF by the flow's report; 11 cells to a slower flavour for hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 800 MHz (``brayer_msu``)
+     - 900 MHz (``brayer_msu-900``)
+   * - verdict
+     - SIGNOFF PASS, 28 checks
+     - FAIL on power and ir only: the workload ran at 1.25 ns
+   * - setup at SS, extracted
+     - +146.8 ps
+     - +7.7 ps
+   * - hold (worst corner)
+     - +8.5 ps
+     - +8.5 ps
+   * - power on the workload at TT, estimate
+     - 68.5 mW
+     - 74.8 mW (rerun of power and ir alone)
+
+The power and ir checks of the 900 MHz variant need the workload at the
+grade's period: the workload's plusargs moved into the grade files
+(``+period_ns=1.111`` at 900 MHz), and ``--only power,ir -D grade=900`` then
+passed both (4 of 4 and 2 of 2). The whole 900 MHz run was not repeated
+with that change, and ``signoff run --release`` was run at neither grade.
+
+Own checks on this build: layout checks 9 of 10 (the trunk jogs in
+signoff/pending; skew 55.8 ps, SLVT 16.8%), scan shift 9 of 9 chains, four-state
+reset check 9 of 9 after the assertion form was mended. Hand-off views,
+``make port-slacks`` on them, the repair-guard cases on this database and a
+``make signoff`` from an empty build were not run.

@@ -40,8 +40,7 @@ stage = "layout"
 reason = "scan flops are swapped in and chains stitched by placement after synthesis"
 
 # POWER
-[power]
-workload = "test=workload"
+# The workload's bench run is in the grade's file, at the grade's period.
 
 # CROSSINGS
 [[crossing]]

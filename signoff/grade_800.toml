@@ -2,3 +2,6 @@
 [[goal]]
 figure = "period_ns"
 max = 1.25
+
+[power]
+workload = "test=workload"

@@ -5,3 +5,6 @@ name = "brayer_msu-900"
 [[goal]]
 figure = "period_ns"
 max = 1.1112
+
+[power]
+workload = "test=workload +period_ns=1.111"

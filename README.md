@@ -42,8 +42,18 @@ signed off.** Release 1.1 stands as the signed-off release at 800 MHz.
   ([runs/route-10.rst](runs/route-10.rst)); its leaf step now lowers leaf
   guides above M5. The route stage's repair step now stops when it moves a
   trunk or leaf net off its layers (`make repair-guard-cases`).
-- Open: the routed and extracted figures at both grades, the hand-off views
-  at 900 MHz and a `make signoff` from an empty build in a clean clone.
+- Routed and extracted (route-10, RTL of commit f7f2597 with flow 8c64803):
+  at 800 MHz **SIGNOFF PASS** (setup +146.8 ps, hold +8.5 ps); at 900 MHz
+  every check passes but power and ir, which needed the workload at the
+  grade's period and passed when run again alone after that fix (setup
+  +7.7 ps, hold +8.5 ps, power 74.8 mW, an estimate). The 900 MHz grade is
+  therefore met on this layout, but not yet signed off in one run.
+- Open: the own clock-layer check fails on three trunk jogs of 1.06 to
+  1.33 um ([signoff/pending](signoff/pending)); the hand-off views at
+  900 MHz, the port slacks on them, `signoff run --release` at both grades
+  and a `make signoff` from an empty build in a clean clone were not run.
+  This build's route stage ran its last three steps by hand after the leaf
+  step was mended (see route-10).
 
 ### Release 1.1
 
