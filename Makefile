@@ -11,9 +11,12 @@ help:
 	@echo "targets: model lint bench mutants synth floorplan place cts grt route final layout xprop scan-shift grt-skew layout-checks clock-layer-causes handoff handoff-check signoff stage-key-cases ci"
 
 # FUNCTION
+# Verilator's lint of the RTL with the macro models and the clock gate's
+# model. UNUSEDPARAM is off for msu_pkg.sv's field offsets, which document
+# the micro-op word (UOP_PAYLOAD, bits 63:36, is not read by the block).
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module brayer_msu \
-	  $$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") tb/macros/*.sv
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module brayer_msu \
+	  $$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") tb/macros/*.sv checks/icg_model.v
 
 bench:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
@@ -32,7 +35,7 @@ include model/model.mk
 include flow/flow.mk
 
 # CONTINUOUS INTEGRATION
-# The stage key cases, bench and mutants on the RTL, then the flow through
+# Verilator's lint, the stage key cases, bench and mutants on the RTL, then the flow through
 # global placement, held to the constraints (signoff --early) and to the
 # floorplan and scan targets.
 .PHONY: place-gp stage-key-cases
@@ -45,6 +48,7 @@ stage-key-cases:
 	tests/cases/stage_keys.sh
 
 ci:
+	$(MAKE) lint
 	$(MAKE) stage-key-cases
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) timer-mutant-case
