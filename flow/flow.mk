@@ -66,9 +66,11 @@ MSU_RUN_cts       = $(MSU_LATE) do-cts
 # net6163 reached 335 ps at FF once routed, 1.46 times their worst slew on
 # the global routes (229 ps), where a 20% margin allows 1.25.
 MSU_RUN_grt   = $(MSU_LATE) SLEW_MARGIN=35 do-5_1_grt
-# Detailed route. By default (MSU_CLOCK_FIRST=1) in four sessions: the
+# Detailed route. By default (MSU_CLOCK_FIRST=1) in five sessions: the
 # clock trunk alone, held to M6 and M7 at its pins (trunk_route.tcl, which
-# sets the guides with detail_route.tcl), the clock leaves alone on M2 to M5
+# sets the guides with detail_route.tcl), the trunk nets with a piece below
+# M6 over the 1.0 um jog rerouted with their pins' windows kept apart
+# (trunk_mend.tcl), the clock leaves alone on M2 to M5
 # with M2 closed outside windows at their pins (leaf_route.tcl), the signals
 # with every clock net held (route.tcl), then a repair of the whole route
 # with every wire real and the trunk kept (route_repair.tcl); runs route-7
@@ -79,6 +81,7 @@ MSU_RUN_grt   = $(MSU_LATE) SLEW_MARGIN=35 do-5_1_grt
 MSU_CLOCK_FIRST ?= 1
 ifeq ($(MSU_CLOCK_FIRST),1)
 MSU_RUN_route = $(MSU_LATE) NUM_CORES=12 RUN_SCRIPT=$(MSU_ROOT)/flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_2_trunk run \
+	&& $(MSU_LATE) NUM_CORES=12 RUN_SCRIPT=$(MSU_ROOT)/flow/trunk_mend.tcl RUN_LOG_NAME_STEM=5_2_mend run \
 	&& $(MSU_LATE) NUM_CORES=12 RUN_SCRIPT=$(MSU_ROOT)/flow/leaf_route.tcl RUN_LOG_NAME_STEM=5_2_leaf run \
 	&& $(MSU_LATE) NUM_CORES=12 RUN_SCRIPT=$(MSU_ROOT)/flow/route.tcl RUN_LOG_NAME_STEM=5_2_route run \
 	&& $(MSU_LATE) NUM_CORES=12 RUN_SCRIPT=$(MSU_ROOT)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_repair run
@@ -133,7 +136,7 @@ MSU_STAGE_CHAIN = $(MSU_DRY_RUN) --session $(MSU_SESSION) \
 	  --config-input PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL \
 	  --result $(addprefix $(MSU_RESULTS)/,5_1_grt.odb 5_1_grt.sdc) \
 	--stage route $(call msu_setting,$(MSU_RUN_route)) \
-	  --input $(MSU_ROOT)/flow/trunk_route.tcl $(MSU_ROOT)/flow/leaf_route.tcl $(MSU_ROOT)/flow/route.tcl \
+	  --input $(MSU_ROOT)/flow/trunk_route.tcl $(MSU_ROOT)/flow/trunk_mend.tcl $(MSU_ROOT)/flow/leaf_route.tcl $(MSU_ROOT)/flow/route.tcl \
 	    $(MSU_ROOT)/flow/route_repair.tcl \
 	    $(MSU_ROOT)/flow/clock_hold.tcl $(MSU_ROOT)/flow/net_wires.tcl \
 	  --config-input PRE_DETAIL_ROUTE_TCL \

@@ -1,5 +1,5 @@
 # CLOCK LEAVES ROUTED SECOND, ALONE (route stage, second step)
-# trunk_route.tcl routed the clock trunk. Here the leaf nets are
+# trunk_route.tcl routed the clock trunk and trunk_mend.tcl mended it. Here the leaf nets are
 # detail-routed on their guides, on M2 to M5 with M2 closed outside windows
 # at their own pins, with the trunk held and no signal net routed yet;
 # route.tcl then routes the signals with every clock net held.
@@ -11,7 +11,7 @@
 # register tree). Alone, M2 to M5 are free for them.
 set msu_step_start [clock seconds]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_trunk.odb 5_1_grt.sdc
+load_design 5_2_mend.odb 5_1_grt.sdc
 source $::env(MSU_FLOW_DIR)/net_wires.tcl
 source $::env(MSU_FLOW_DIR)/clock_hold.tcl
 set block [ord::get_db_block]

@@ -126,14 +126,14 @@ proc msu_open_pins {net} {
   return $open
 }
 
-# Stops the session when clock wire leaves its layers, by the rule of the
-# clock-layer item of checks/check_layout.py: a trunk segment off M6 and M7
-# may be at most 1.0 um long (the longer side of its shape), and a leaf
-# segment or via reaches no layer above M5. Takes net names, trunk and leaf.
-proc msu_check_clock_layers {block trunk leaves} {
+# Trunk wire off M6 and M7 longer than an access jog, by the rule of the
+# clock-layer item of checks/check_layout.py: a segment below M6 may be at
+# most 1.0 um long (the longer side of its shape). Takes net names; gives
+# {net layer length_um x1 y1 x2 y2} a piece, in database units.
+proc msu_trunk_jogs {block names} {
   set dbu [$block getDbUnitsPerMicron]
-  set faults {}
-  foreach name $trunk {
+  set jogs {}
+  foreach name $names {
     set wire [[$block findNet $name] getWire]
     if {$wire eq "NULL"} continue
     foreach shape [msu_wire_shapes $wire] {
@@ -141,9 +141,21 @@ proc msu_check_clock_layers {block trunk leaves} {
       if {$layer eq "via" || [$layer getName] in {M6 M7}} continue
       set length [expr {max($x2 - $x1, $y2 - $y1) / double($dbu)}]
       if {$length > 1.0} {
-        lappend faults [format "%s %s %.2f um" $name [$layer getName] $length]
+        lappend jogs [list $name [$layer getName] $length $x1 $y1 $x2 $y2]
       }
     }
+  }
+  return $jogs
+}
+
+# Stops the session when clock wire leaves its layers, by the rule of the
+# clock-layer item of checks/check_layout.py: a trunk segment off M6 and M7
+# may be at most 1.0 um long (the longer side of its shape), and a leaf
+# segment or via reaches no layer above M5. Takes net names, trunk and leaf.
+proc msu_check_clock_layers {block trunk leaves} {
+  set faults {}
+  foreach jog [msu_trunk_jogs $block $trunk] {
+    lappend faults [format "%s %s %.2f um" {*}[lrange $jog 0 2]]
   }
   foreach name $leaves {
     set wire [[$block findNet $name] getWire]

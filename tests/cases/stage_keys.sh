@@ -68,9 +68,10 @@ for arg in "$@"; do
     do-5_2_route) stage=route; files=5_2_route.odb ;;
     do-5_3_fillcell) stage=final; files="6_final.odb 6_final.sdc 6_final.spef 6_final.gds" ;;
     run)
-      # The route stage's four sessions (MSU_CLOCK_FIRST=1) and the ECO.
+      # The route stage's five sessions (MSU_CLOCK_FIRST=1) and the ECO.
       case $stem in
         5_2_trunk) stage=route; files=5_2_trunk.odb ;;
+        5_2_mend) stage=; files=5_2_mend.odb ;;
         5_2_leaf) stage=; files=5_2_clock.odb ;;
         5_2_route) stage=; files=5_2_signal.odb ;;
         5_2_repair) stage=; files=5_2_route.odb ;;
