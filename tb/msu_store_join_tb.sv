@@ -85,6 +85,7 @@ module msu_store_join_tb;
   bit [6:0]    next_load_slot = 7'd0;
   bit [6:0]    next_store_slot = 7'd0;
   bit          word_trained [256] = '{default: 0};
+  bit [7:0]    base_word = 8'h00;
   int          joins = 0;
   bit [79:0]   steered_uop [512];
   bit          steered_seen [512] = '{default: 0};
@@ -429,6 +430,20 @@ module msu_store_join_tb;
     expect_uop({name, " load after the store"}, uop, c.store_cluster, 2'd1, 1, store_tag, 1);
   endtask
 
+  // WORD SWEEPS
+  // Every word but the base word is trained once while fresh, so each word's valid flop must be set by its own
+  // training write. rob_head moves to the next tag before each word, so that only the store sent for that word
+  // is live. A sweep takes about 14000 cycles, well inside the periodic clear at the default interval of 65536.
+  task automatic dispatch_alone(bit [1:0] kind, bit [8:0] tag, bit [6:0] slot, bit [2:0] cluster, bit [13:0] pc,
+                                output bit [79:0] uop);
+    dispatch(group_of(make_uop(kind, tag, slot, cluster, pc), empty_uop()));
+    wait_steered(tag, uop);
+  endtask
+
+  function automatic bit [9:0] word_index(bit [7:0] word);
+    return {word, word[1:0]};
+  endfunction
+
   // TESTS
   task automatic test_store_join();
     if (ssit_seed != 16'h0000) write_seed(ssit_seed);
@@ -443,10 +458,127 @@ module msu_store_join_tb;
     repeat (20) step();
   endtask
 
+  task automatic test_store_words();
+    bit [13:0] load_pc;
+    bit [13:0] store_pc;
+    bit [8:0]  load_tag;
+    bit [8:0]  store_tag;
+    bit [6:0]  slot;
+    bit [2:0]  slice;
+    bit [2:0]  load_cluster;
+    bit [2:0]  store_cluster;
+    bit [79:0] uop;
+    string     name;
+
+    if (ssit_seed != 16'h0000) write_seed(ssit_seed);
+    load_pc = pc_at({base_word, 2'd1}, 4'h9);
+    store_pc = pc_at({base_word, 2'd2}, 4'h4);
+
+    // load and partner open a set in the base word
+    load_tag = take_tag();
+    slot = take_load_slot();
+    dispatch_alone(2'd1, load_tag, slot, 3'd6, load_pc, uop);
+    expect_uop("untrained load", uop, 3'd6, 2'd0, 0, 9'h0, 0);
+    slice = 3'd2;
+    violation(slice, slot, load_tag, store_pc, 1);
+    word_trained[base_word] = 1;
+
+    for (int w = 0; w < 256; w++) begin
+      if (word_trained[w]) continue;
+      name = $sformatf("store word %02h", w);
+      store_pc = pc_at(word_index(8'(w)), 4'hC);
+      load_cluster = 3'(w + 4);
+      store_cluster = 3'(w);
+      rob_head = next_tag;
+
+      // set without a live store, slice predictor steers
+      load_tag = take_tag();
+      slot = take_load_slot();
+      dispatch_alone(2'd1, load_tag, slot, load_cluster, load_pc, uop);
+      expect_uop({name, " load with a set and no live store"}, uop, slice, 2'd2, 0, 9'h0, 0);
+
+      // only the load is valid, the store joins
+      slice = 3'(w + 1);
+      violation(slice, slot, load_tag, store_pc, 1);
+      word_trained[w] = 1;
+      joins++;
+
+      // first store of the set keeps its hint
+      store_tag = take_tag();
+      dispatch_alone(2'd2, store_tag, take_store_slot(), store_cluster, store_pc, uop);
+      expect_uop({name, " first store of the set"}, uop, store_cluster, 2'd0, 0, 9'h0, 0);
+
+      // load alone reads the last-store entry
+      load_tag = take_tag();
+      dispatch_alone(2'd1, load_tag, take_load_slot(), load_cluster, load_pc, uop);
+      expect_uop({name, " load after the store"}, uop, store_cluster, 2'd1, 1, store_tag, 1);
+    end
+    repeat (20) step();
+  endtask
+
+  task automatic test_load_words();
+    bit [13:0] load_pc;
+    bit [13:0] store_pc;
+    bit [8:0]  load_tag;
+    bit [8:0]  store_tag;
+    bit [6:0]  slot;
+    bit [2:0]  slice;
+    bit [2:0]  load_cluster;
+    bit [2:0]  store_cluster;
+    bit [79:0] uop;
+    string     name;
+
+    if (ssit_seed != 16'h0000) write_seed(ssit_seed);
+    load_pc = pc_at({base_word, 2'd1}, 4'h9);
+    store_pc = pc_at({base_word, 2'd2}, 4'h4);
+
+    // store and a load open a set in the base word
+    load_tag = take_tag();
+    slot = take_load_slot();
+    dispatch_alone(2'd1, load_tag, slot, 3'd6, load_pc, uop);
+    expect_uop("untrained load", uop, 3'd6, 2'd0, 0, 9'h0, 0);
+    violation(3'd2, slot, load_tag, store_pc, 1);
+    word_trained[base_word] = 1;
+
+    // Loads keep the base load's high PC bits, so no two share a slice predictor entry.
+    for (int w = 0; w < 256; w++) begin
+      if (word_trained[w]) continue;
+      name = $sformatf("load word %02h", w);
+      load_pc = pc_at(word_index(8'(w)), 4'h9);
+      load_cluster = 3'(w);
+      store_cluster = 3'(w + 3);
+      slice = 3'(w + 1);
+      rob_head = next_tag;
+
+      // untrained load
+      load_tag = take_tag();
+      slot = take_load_slot();
+      dispatch_alone(2'd1, load_tag, slot, load_cluster, load_pc, uop);
+      expect_uop({name, " untrained load"}, uop, load_cluster, 2'd0, 0, 9'h0, 0);
+
+      // only the store is valid, the load joins
+      violation(slice, slot, load_tag, store_pc, 1);
+      word_trained[w] = 1;
+      joins++;
+
+      // first store of the set keeps its hint
+      store_tag = take_tag();
+      dispatch_alone(2'd2, store_tag, take_store_slot(), store_cluster, store_pc, uop);
+      expect_uop({name, " first store of the set"}, uop, store_cluster, 2'd0, 0, 9'h0, 0);
+
+      // load alone reads the last-store entry
+      load_tag = take_tag();
+      dispatch_alone(2'd1, load_tag, take_load_slot(), load_cluster, load_pc, uop);
+      expect_uop({name, " load after the store"}, uop, store_cluster, 2'd1, 1, store_tag, 1);
+    end
+    repeat (20) step();
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("ssit_seed=%h", ssit_seed));
+    void'($value$plusargs("base_word=%h", base_word));
     disp_uop = {16{next_random()}};
     rpt_data = {8{next_random()}};
 
@@ -460,6 +592,8 @@ module msu_store_join_tb;
 
     case (test_name)
       "store_join": test_store_join();
+      "store_words": test_store_words();
+      "load_words": test_load_words();
       default: fail({"unknown test ", test_name});
     endcase
 
