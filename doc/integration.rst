@@ -123,10 +123,10 @@ lost label on views written from its final database before the ECO. On those
 views (``make handoff MSU_RUN_NAME=route-3-before-eco``) all 12 items pass,
 and the read-back gives setup +40.3 ps and hold +32.4 ps at SS and -3.6 ps at
 FF, as sign-off's slack check does on that database. Each read-back reports
-drivers without parasitics in the SPEF (225 on the release views). The check
-prints this count and does not judge it. On the release views
+drivers without parasitics in the SPEF (227 on the release-1.2 views). The
+check prints this count and does not judge it. On the release-1.2 views
 (``report_parasitic_annotation -report_unannotated`` in OpenSTA on the
-netlist and the slow SPEF) they are the outputs of the 133 dummy loads that
+netlist and the slow SPEF) they are the outputs of the 135 dummy loads that
 the tree builder adds (``clkload*``), which connect to nothing, and 92
 read-data outputs of the
 register files, bits 23 to 45 of each of the four banks, whose nets have no
@@ -135,12 +135,13 @@ load tag and the PC field of an in-flight entry, so the prediction fields
 that result assembly writes there are never read. Neither group has a wire
 to annotate.
 
-The views handed over now come from the release build, release-1.1:
-``make signoff MSU_RUN_NAME=release-1.1`` from an empty build in a clean
-clone of commit 7da6cb3, which wrote them with ``make handoff`` on its
-database, which signed off (``SIGNOFF PASS``, with ``--release`` too).
-``make handoff-check`` passes all 12 items on them, and the read-back gives
-setup +33.8 ps and hold +26.6 ps at SS and +8.2 ps at FF, as sign-off does. The manifest leaves ``runs/signoff.csv`` out of its test
+The views handed over now come from the release build, release-1.2: the
+database of ``make signoff`` from an empty build in a clean clone (commit
+acc607f), which signed off at both grades (``SIGNOFF PASS``, with
+``--release`` too). ``make handoff MSU_RUN_NAME=release-1.2`` wrote them,
+with the func SDC of the 900 MHz grade. ``make handoff-check`` passes all 12
+items on them, and the read-back gives setup +6.6 ps and hold +31.8 ps at SS
+and hold +8.2 ps at FF at 900 MHz, as sign-off does. The manifest leaves ``runs/signoff.csv`` out of its test
 for uncommitted changes, because the sign-off run of ``make signoff`` writes
 that file before the views are made.
 
@@ -289,11 +290,11 @@ configuration bundle and the counter snapshot are held stable under a
 request and acknowledge handshake while the other side captures them.
 
 The insertion delay of ``core_clk`` from its pin to the port registers is
-311.5 ps on average at the slow corner, 227.6 ps at the typical and
-180.4 ps at the fast one. Every port register is clocked within 17.0 ps of
+311.5 ps on average at the slow corner, 226.7 ps at the typical and
+178.9 ps at the fast one. Every port register is clocked within 19.1 ps of
 that mean at the slow corner, and the farthest
-(``u_ring.u_counter_crossing.snapshot[60]``) 17.0 ps before it (sign-off of
-release-1.1). The timing models carry
+(``u_result.steer_uop[600]``) 19.1 ps before it (sign-off of
+release-1.2). The timing models carry
 it as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
 ``core_clk`` pin, and the layout check (``checks/check_layout.py``, skew)
 prints the mean, earliest and latest register arrival at the slow corner.
@@ -383,15 +384,40 @@ except in the timing models, which have no driving cell.
      - 4,000, held at 1
 
 The output registers sit within a few micrometres of the east edge, because
-the east output has the tightest budget. In release-1.1 every port meets its
-budget in mode func. By sign-off, the worst output path has +306.8 ps of
-setup slack at the slow corner (``steer_uop[240]``) and +39.6 ps of hold
-slack at the fast one (``steer_uop[559]``). The worst input paths, read in
-OpenSTA on release-1.0's hand-off netlist, SPEF and func SDC, had +133.4 ps
-of setup slack at the slow corner (``core_rst_n`` to the clear timer) and
-+12.2 ps of hold slack at the fast one (``disp_uop[299]`` to its dispatch
-register); that reading was not repeated on the release-1.1 views, whose
-placement is the same and whose routing differs.
+the east output has the tightest budget. Every port meets its budget in mode
+func at both grades. ``make port-slacks`` reads the worst input and output
+paths in OpenSTA on the hand-off netlist, SPEF and func SDC, with the
+constraints read at each grade (release-1.2 views):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - path
+     - 800 MHz (ps)
+     - 900 MHz (ps)
+     - worst port and register
+   * - input, setup at SS
+     - +145.6
+     - +6.6
+     - ``rob_head[0]`` to ``u_last_store_table.live[9]``
+   * - output, setup at SS
+     - +349.6
+     - +210.6
+     - ``u_store_set_table.ssid_low_q[63]`` to ``scan_out[2]``
+   * - input, hold at FF
+     - +10.9
+     - +10.9
+     - ``rpt_valid[0]`` to ``u_training.u_report_capture.violation[0]``
+   * - output, hold at FF
+     - +38.8
+     - +38.8
+     - ``u_result.steer_uop[602]`` to ``steer_uop[602]``
+
+The worst setup path of the block at 900 MHz is the ``rob_head`` input into
+the last-store table's live bits, which compare each entry's tag with the
+next ROB head. Its margin of 6.6 ps rests on the 500 ps input budget of the
+west edge, so ``rob_head`` must arrive within that budget at 900 MHz too.
 
 Resets and obligations of the environment
 =========================================
@@ -472,7 +498,7 @@ Scan is full. Every flop is the scan flop ``SDFH`` (x1 to x4), whose only
 output is QN, so every stage inverts. A chain of odd length has an inverter
 ahead of ``scan_out``, so each chain passes its input unchanged after its
 length in shift cycles. The macros are not in the chains. The lengths below
-are those of release-1.1 (placed as in release-1.0), where ``make scan-shift`` passed all nine chains.
+are those of release-1.2, where ``make scan-shift`` passed all nine chains.
 
 .. list-table::
    :header-rows: 1
@@ -483,20 +509,20 @@ are those of release-1.1 (placed as in release-1.0), where ``make scan-shift`` p
      - flops
      - inverter
      - ports
-   * - 0 to 3
+   * - 0 to 3, and 6
      - core_clk
-     - 877 each
-     - yes
+     - 888 each
+     - no
      - ``scan_in[k]``, ``scan_out[k]``
    * - 4 and 5
      - core_clk
-     - 878 each
-     - no
-     - ``scan_in[k]``, ``scan_out[k]``
-   * - 6 and 7
-     - core_clk
-     - 877 each
+     - 889 each
      - yes
+     - ``scan_in[k]``, ``scan_out[k]``
+   * - 7
+     - core_clk
+     - 884
+     - no
      - ``scan_in[k]``, ``scan_out[k]``
    * - 8
      - ring_clk
@@ -510,7 +536,7 @@ are those of release-1.1 (placed as in release-1.0), where ``make scan-shift`` p
   clocks therefore run during shift.
 - In shift mode ``scan_en`` is held at 1 and both clocks run at 100 MHz,
   with 4 ns of external delay on all ports. One load of the longest chain
-  takes 878 cycles, or 8.78 us.
+  takes 889 cycles, or 8.89 us.
 - In func mode ``scan_en`` is held at 0, and the scan ports have the
   tightest side budgets (625 ps in, 680 ps out).
 - The chains are stitched after global placement and stitched again by
@@ -536,32 +562,44 @@ pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 15 15
+   :widths: 40 15 15 15 15
 
    * - segment
      - budget (mV)
+     - grade
      - VDD
      - VSS
    * - chip grid, bumps to the M9 pins of the block
      - 13
+     - both
      - not in this block
      - not in this block
    * - block grid, M9 pins to the worst cell or macro pin
      - 8
-     - 6.59 (0.94%)
-     - 7.06 (1.01%)
+     - 800 MHz
+     - 7.57 (1.08%)
+     - 6.54 (0.93%)
+   * - block grid, M9 pins to the worst cell or macro pin
+     - 8
+     - 900 MHz
+     - 8.51 (1.22%)
+     - 7.34 (1.05%)
    * - total per rail
      - 21
      -
      -
+     -
 
-The drops are those of release-1.1, each at a macro clock buffer (VDD at
-``clkbuf_macro_6`` on the south edge, VSS at ``clkbuf_macro_3`` in the
-north-east). The power of the block is 68.7 mW at the typical corner, 47.7 mW
-of it in the macros and 7.3 mW in the clock network (release-1.1). Sign-off
-takes its activity from
-the ``workload`` run of the testbench (``signoff/brayer_msu.toml``,
-``[power] workload = "test=workload"``). In that run rename offers a group
+The drops are those of release-1.2, each at a macro clock buffer (VDD at
+``clkbuf_macro_0`` on the north edge, VSS at ``clkbuf_macro_3`` in the
+north-east). At 900 MHz the VDD drop of the block grid is 0.51 mV over its
+8 mV share, so the chip grid must then hold its own drop to 12.4 mV for the
+rail to stay within 3%. The power of the block at the typical corner is
+68.5 mW at 800 MHz (47.7 mW in the macros, 7.8 mW in the clock network) and
+74.8 mW at 900 MHz (52.0 mW and 8.7 mW), from the release-1.2 sign-off.
+Sign-off takes its activity from the ``workload`` run of the testbench at
+the grade's period (``power.workload`` in ``signoff/grade_800.toml`` and
+``signoff/grade_900.toml``). In that run rename offers a group
 in each cycle with 95% of the micro-ops valid, 30% of them loads and 20%
 stores. The slices report about 60 times in a thousand cycles, 10% of them
 misforwards, the clusters return credits after 3 to 5 cycles, and the
@@ -571,23 +609,27 @@ an estimate.
 Known limits and open items
 ===========================
 
-``signoff`` passes on the release database (``SIGNOFF PASS``, release-1.1),
-and every own check passes, so the block is signed off. ``signoff/pending``
-lists nothing. The items below remain as limits.
+``signoff`` passes on the release database at both grades (``SIGNOFF
+PASS``, release-1.2), and every own check passes, so the block is signed off
+at 800 MHz and at 900 MHz. ``signoff/pending`` lists nothing. The items
+below remain as limits.
 
 - The clock trunk runs on M6 and M7 and the leaves on M2 to M5 (0 leaf
-  shapes above M5, 0 trunk pieces below M6 over 1 um, release-1.1). No wire
-  of the block lies on a reserved track, and the skew target holds (46.3 ps
-  by the project's check, 53.1 ps by sign-off).
-- Hold at the fast corner has +8.2 ps (``u_stage2`` to ``u_stage3``), and
-  had +12.2 ps on the inputs in release-1.0. Flat timing at the level of the core may read a
-  few picoseconds less.
+  shapes above M5, 0 trunk pieces below M6 over 1 um, release-1.2). No wire
+  of the block lies on a reserved track, and the skew target holds (55.7 ps
+  by the project's check, 54.8 ps by sign-off).
+- Setup at 900 MHz has +6.6 ps, on the ``rob_head`` input (see Clocks and
+  port budgets). Hold at the fast corner has +8.2 ps (``u_dispatch`` to
+  ``u_stage1``), and +10.9 ps on the inputs. Flat timing at the level of the
+  core may read a few picoseconds less.
+- At 900 MHz the block grid's VDD drop (8.51 mV) is over the 8 mV share of
+  the block (see Power).
 - Timing through the macros, power and IR drop rest on typical-only macro
   views and are estimates.
 - The sign-off DRC deck ran on 44 of the die's 216 windows, and the open
   channels of the abstract over the reserved tracks have not been tried by a
   router at the level of the core.
-- Each SPEF read-back reports 225 drivers without parasitics: 133 tree dummy
+- Each SPEF read-back reports 227 drivers without parasitics: 135 tree dummy
   loads and 92 unread register-file outputs, none with a wire (see Views).
   Bits 23 to 45 of each in-flight entry (predicted store tag and valid,
   store-set ID and valid, cluster, forward hint) are written and never read.

@@ -375,3 +375,29 @@ rest on the typical-only SRAM and register-file views are estimates.
      - n/a
      - 7,338 cell area, 50,031 cells, 16.8% SLVT
      - `grade-1 <grade-1.rst>`_
+   * - route-10 (build g3, routed)
+     - f7f2597 (flow 8c64803)
+     - route in four steps, the last three run by hand after the leaf
+       step's fix; 800 MHz SIGNOFF PASS; 900 MHz all but power and ir,
+       which passed alone after the workload took the grade's period;
+       3 trunk pieces over 1.0 um (own check)
+     - +7.7 (900 MHz), +146.8 (800 MHz)
+     - 0
+     - +8.5 (FF)
+     - 0 at global route
+     - 0 router violations
+     - 7,338 cell area, 50,031 cells, 16.8% SLVT
+     - `route-10 <route-10.rst>`_
+   * - release-1.2 (release build)
+     - f7f2597 (flow acc607f from empty)
+     - ``make signoff`` from an empty build in a clean clone, route stage
+       56.8 min in five steps (trunk mend: 3 nets rerouted); SIGNOFF PASS
+       at 800 and 900 MHz; every own check passes (0 trunk pieces over
+       1.0 um, skew 55.7 ps)
+     - +6.6 (900 MHz), +145.7 (800 MHz)
+     - 0
+     - +8.2 (FF)
+     - 0 at global route
+     - 0 router violations; routing, drc and lvs pass
+     - 7,346 cell area (sign-off), 50,031 cells, 16.8% SLVT
+     - `release-1.2 <release-1.2.rst>`_

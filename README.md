@@ -1,61 +1,111 @@
 # Brayer-MSU
 
 Brayer-MSU is the dependence-predicted memory steering unit of a clustered
-out-of-order core. Every 1.25 ns cycle it takes a group of eight micro-ops from
+out-of-order core. Every cycle (1.25 ns, or 1.111 ns in the 900 MHz grade) it takes a group of eight micro-ops from
 rename, predicts for each load the store it depends on with a store-set
 predictor, and sends the group to the eight execution clusters with a cluster,
 a predicted store tag and a forward hint for every micro-op. Violation and
 misforward reports from the eight load-store slices train its tables. The block
-is one flat level, `brayer_msu`, in the ASAP7 kit at 800 MHz, with twelve
+is one flat level, `brayer_msu`, in the ASAP7 kit at 800 MHz with a 900 MHz speed grade, with twelve
 macros: eight `fakeram7_256x32` (store-set ID table and slice predictor, four
 copies each) and four `fakeregfile_32x46` (in-flight load table).
 
-<img src="runs/release-1.1.png" width="240" alt="brayer_msu routed, release 1.1">
+<img src="runs/release-1.2.png" width="240" alt="brayer_msu routed, release 1.2">
 
-*The routed block of release 1.1, drawn for reading: macros in grey, M6 and
+*The routed block of release 1.2, drawn for reading: macros in grey, M6 and
 M7 wiring in blue, the clock trunk in red. SRAM pairs stand along the north
 and south edges, the in-flight load table in the north-east.*
 
 ## Status
 
-**Release 1.2 (a 900 MHz speed grade of the same layout): in progress, not
-signed off.** Release 1.1 stands as the signed-off release at 800 MHz.
+**Release 1.2: signed off at 800 MHz and at 900 MHz on one layout.** The
+900 MHz speed grade has the same function, cycle behaviour, macros, outline
+and pins as release 1.1. The layout is built against the 900 MHz constraints
+(`MSU_GRADE=900`), and `signoff` judges it at both grades:
+`signoff/brayer_msu.toml` (`brayer_msu`, 800 MHz) and the same file with
+`-D grade=900` (`brayer_msu-900`, with a goal of `period_ns` at most
+1.1112). The grade's targets are in the interface notes (Brayer-MSU
+interface, Speed grades).
 
-- The constraints take a speed grade (`MSU_GRADE`, 800 or 900), and the
-  sign-off configuration a variant (`signoff run signoff/brayer_msu.toml
-  -D grade=900`, named `brayer_msu-900`, with a goal of `period_ns` at most
-  1.1112). `make signoff` runs both grades on one layout, which is built at
-  900 MHz. The grade's targets are in the interface notes (Brayer-MSU
-  interface, Speed grades).
-- Release 1.1 read at 900 MHz: setup -105.2 ps, 724 failing endpoints, 407
-  of them in the cycle-3 loop ([runs/grade-0.rst](runs/grade-0.rst)).
-- RTL changes without a change of cycle behaviour (predecoded set IDs for
-  the last-store table, live bits flopped against the next ROB head, the
-  report kind decoded ahead of its register, the store-set table's
-  word-valid flops read through both training words) and repair at 1111 ps
-  brought the build to -14.6 ps after the tree and -1.6 ps at global route,
-  with no overflow and 16.8% SLVT ([runs/grade-1.rst](runs/grade-1.rst),
-  commit f7f2597). The locked bench, the coverage and the mutants pass on
-  the new RTL; a new bench (`tb/msu_store_join_tb.sv`) catches a store-word
-  mutant that the locked bench missed.
-- The detailed route of that build is record route-10
-  ([runs/route-10.rst](runs/route-10.rst)); its leaf step now lowers leaf
-  guides above M5. The route stage's repair step now stops when it moves a
-  trunk or leaf net off its layers (`make repair-guard-cases`).
-- Routed and extracted (route-10, RTL of commit f7f2597 with flow 8c64803):
-  at 800 MHz **SIGNOFF PASS** (setup +146.8 ps, hold +8.5 ps); at 900 MHz
-  every check passes but power and ir, which needed the workload at the
-  grade's period and passed when run again alone after that fix (setup
-  +7.7 ps, hold +8.5 ps, power 74.8 mW, an estimate). The 900 MHz grade is
-  therefore met on this layout, but not yet signed off in one run.
-- Open: the own clock-layer check fails on three trunk jogs of 1.06 to
-  1.33 um ([signoff/pending](signoff/pending)); the hand-off views at
-  900 MHz, the port slacks on them, `signoff run --release` at both grades
-  and a `make signoff` from an empty build in a clean clone were not run.
-  This build's route stage ran its last three steps by hand after the leaf
-  step was mended (see route-10).
+- The release build, release-1.2 ([runs/release-1.2.rst](runs/release-1.2.rst)):
+  `make signoff` in a clean clone with an empty `build/`, started at
+  a309ea0 and started again at 55fee35 once the trunk mend step had landed
+  (stage keys of synthesis to the tree kept); the bench sweeps (6674fa7) and
+  the empty pending list (acc607f) were pulled before sign-off read them, and
+  at acc607f every stage key is up to date. RTL of commit f7f2597.
+- `signoff` gives **SIGNOFF PASS** at both grades, and `signoff run
+  --release` gives SIGNOFF PASS at both too (29 checks each). Setup at SS
+  is +145.7 ps at 800 MHz and +6.6 ps at 900 MHz, hold +8.2 ps at FF.
+- Every own check passes: floorplan 70 of 70, layout 10 of 10 (0 trunk
+  pieces below M6 over 1.0 um, skew 55.7 ps), scan shift 9 of 9 chains,
+  four-state reset 9 of 9, hand-off views 12 of 12, and each check's
+  spoiled cases fail as they must. [signoff/pending](signoff/pending) lists
+  nothing.
+- How 900 MHz was reached: release 1.1 read at 1111 ps missed by 105.2 ps
+  at 724 endpoints, 407 of them in the cycle-3 loop
+  ([runs/grade-0.rst](runs/grade-0.rst)); RTL changes without a change of
+  cycle behaviour (predecoded set IDs for the last-store table, live bits
+  flopped against the next ROB head, the report kind decoded ahead of its
+  register, the store-set table's word-valid flops read through both
+  training words) and repair at 1111 ps ([runs/grade-1.rst](runs/grade-1.rst));
+  the route of route-10 ([runs/route-10.rst](runs/route-10.rst)), whose
+  three trunk jogs over 1.0 um the new trunk mend step of the route stage
+  reroutes.
+- The route stage's repair step stops when it moves a trunk or leaf net off
+  its layers (`make repair-guard-cases`), and each route step prints its
+  time and peak memory (route stage 56.8 min in release-1.2).
+- The hand-off views and the integration notes
+  ([doc/integration.rst](doc/integration.rst)) come from the release-1.2
+  build, with the 900 MHz func SDC; `make port-slacks` reads the port paths
+  on them at both grades.
+- Known limits: at 900 MHz the block grid's VDD drop (8.51 mV, 1.22%) is
+  over the 8 mV share that the design plan gives the block (Brayer-MSU
+  design plan, Power grid), though within the 3% target; setup at 900 MHz
+  has 6.6 ps of margin, on the `rob_head` input; in grade-1's build the
+  dispatch-to-word-valid paths lost 66 to 70 ps to skew between the gated
+  and register trees (not read again on this build); the clear timer's
+  count-stop mutant survives sign-off's draw and is caught by the timer's
+  unit bench (`make timer-mutant-case`).
+- Not run or not judged: the sign-off DRC deck ran on 44 of the die's 216
+  windows; the channels that the abstract leaves open over the reserved M6
+  and M7 tracks have not been tried by a router at the level of the core;
+  timing through the macros, power and IR drop rest on typical-only macro
+  views and are estimates.
 
-### Release 1.1
+| target (from the specification) | release-1.1 | release-1.2 at 800 MHz | release-1.2 at 900 MHz |
+|---|---|---|---|
+| commit and run of the figures | 7da6cb3, release-1.1 (route-9) | acc607f (RTL f7f2597), release-1.2 | same build, release-1.2 |
+| `signoff run` verdict | SIGNOFF PASS, --release PASS | SIGNOFF PASS, --release PASS | SIGNOFF PASS, --release PASS |
+| core_clk period | 1.25 ns | 1.25 ns | 1.111 ns |
+| setup at SS, 0.63 V, 100 C, 5% OCV, extracted | +33.8 ps | +145.7 ps | +6.6 ps |
+| hold at SS and at FF | +26.6 ps, +8.2 ps | +31.8 ps, +8.2 ps | +31.8 ps, +8.2 ps |
+| worst signal slew, at most 320 ps | 264 ps at SS, 256 ps at FF | 261 ps at SS, 262 ps at FF | same |
+| latency west input register to east output register, at most 6 cycles | 5 cycles, asserted on every group (bench) | 5 cycles, asserted on every group (bench) | same RTL and cycles |
+| one group a cycle, less two input cycles per training update | input slack 0 on the bench workload | input slack 0 on the bench workload | same RTL and cycles |
+| about 48,000 cells, 64 to 128 last-store entries | 48,707 synthesized at `LFST_ENTRIES` 112; 52,867 placed | 44,643 synthesized at 112; 50,219 placed | same |
+| outline 1.5 times as tall as wide at 48% | core 116.802 x 175.230 um at 48.0%; die 21,103 um2 | same | same |
+| skew within core_clk under 80 ps (own check) | 46.3 ps (sign-off's clock skew 53.1 ps) | 55.7 ps (sign-off's 54.8 ps) | same |
+| clock slew at the registers, at most 60 ps | 34.4 ps at TT | 34.1 ps at TT | same |
+| SLVT at most 25% of cells | 10.4% | 16.8% | same |
+| static IR drop under 3% per rail, estimate | 0.94% VDD, 1.01% VSS | 1.08% VDD, 0.93% VSS | 1.22% VDD, 1.05% VSS |
+| no block wire on reserved tracks | none | none | same |
+| clock trunk on M6 and M7, leaves on M2 to M5 (own check) | 0 leaf shapes, 0 trunk pieces: pass | 0 leaf shapes, 0 trunk pieces: pass | same |
+| placement padding through routing | held | held | same |
+| a buffer at every switching port | every port | every port | same |
+| DRC and LVS | router 0; drc (44 of 216 windows, stock rules aside) and lvs pass | same | same |
+| testbench coverage and mutants | 100% lines and branches; mutants 96.7%, one survivor (clear timer), which the timer's unit bench catches | 100%; mutants 96.7% (93.3% by the released bench alone), the same survivor; the store-join bench catches a store-word mutant that the released bench misses | same |
+| bench on gates, equivalence, crossings, netlist structure | pass | pass | pass |
+| scan shift through every chain, four-state reset check | 9 of 9 chains; pass | 9 of 9 chains; pass | same |
+| hand-off views read back | 12 of 12 items | 12 of 12 items (900 MHz SDC) | same views |
+| power on the workload at TT, estimate | 68.7 mW | 68.5 mW | 74.8 mW |
+| `make signoff` time from an empty build | 1 h 39 min (route stage 45 min) | 2 h 32 min: 22 min to the tree, then 2 h 10 min after the restart (route stage 57 min, both sign-off runs and the own checks included) | same run |
+
+Figures that rest on the typical-only SRAM and register-file views, timing
+through the macros, power and IR drop among them, are estimates. Every run is
+recorded in [runs/runs.rst](runs/runs.rst), and `runs/signoff.csv` holds the
+figures of the release-1.2 sign-off at both grades.
+
+### Release 1.1 (800 MHz, before the speed grade)
 
 **Release 1.1: signed off at 800 MHz.** The figures below come from the release build,
 release-1.1: `make signoff` from an empty `build/` in a clean clone of commit
@@ -97,39 +147,6 @@ release-1.1: `make signoff` from an empty `build/` in a clean clone of commit
 RTL freeze is on the RTL of commit 22a2cc2, and the outline is fixed (core
 116.802 x 175.230 um, die 118.962 x 177.390 um).
 
-| target (from the specification) | release-1.0 | release-1.1 |
-|---|---|---|
-| commit and run of the figures | 453b340, release-1.0 | 7da6cb3, release-1.1 (route-9) |
-| `signoff run` verdict | SIGNOFF PASS, --release PASS | SIGNOFF PASS, --release PASS |
-| setup at SS, 0.63 V, 100 C, 5% OCV, extracted | +24.5 ps | +33.8 ps |
-| hold at SS and at FF | +28.7 ps, +8.9 ps | +26.6 ps, +8.2 ps |
-| worst signal slew, at most 320 ps | 282 ps at SS, 275 ps at FF | 264 ps at SS, 256 ps at FF |
-| latency west input register to east output register, at most 6 cycles | 5 cycles, asserted on every group (bench) | same RTL |
-| one group a cycle, less two input cycles per training update | input slack 0 on the bench workload | same RTL |
-| about 48,000 cells, 64 to 128 last-store entries | 48,707 synthesized at `LFST_ENTRIES` 112; 52,867 placed | same |
-| outline 1.5 times as tall as wide at 48% | core 116.802 x 175.230 um at 48.0%; die 21,103 um2 | same |
-| skew within core_clk under 80 ps (own check) | 42.9 ps (sign-off's clock skew 52.1 ps) | 46.3 ps (sign-off's 53.1 ps) |
-| clock slew at the registers, at most 60 ps | 36.1 ps at TT | 34.4 ps at TT |
-| SLVT at most 25% of cells | 10.4% | 10.4% |
-| static IR drop under 3% per rail, estimate | 0.94% VDD, 1.01% VSS | 0.94% VDD, 1.01% VSS |
-| no block wire on reserved tracks | none | none |
-| clock trunk on M6 and M7, leaves on M2 to M5 (own check) | 6 leaf shapes, 64 trunk pieces on 37 nets, listed | 0 leaf shapes, 0 trunk pieces: pass |
-| placement padding through routing | held | held |
-| a buffer at every switching port | every port | every port |
-| DRC and LVS | router 0; drc (44 of 216 windows, stock rules aside) and lvs pass | same |
-| testbench coverage and mutants | 100% lines and branches; mutants 96.7%, one survivor (clear timer, `remaining != 0` stuck at 1), which the timer's unit bench catches | same RTL, same result |
-| bench on gates, equivalence, crossings, netlist structure | pass | pass |
-| scan shift through every chain, four-state reset check | 9 of 9 chains; pass | 9 of 9 chains; pass |
-| hand-off views read back | 12 of 12 items | 12 of 12 items |
-| power on the workload at TT, estimate | 68.7 mW | 68.7 mW |
-| `make signoff` time from an empty build | 1 h 24 min (route 28 min) | 1 h 39 min (route stage 45 min) |
-
-Figures that rest on the typical-only SRAM and register-file views, timing
-through the macros, power and IR drop among them, are estimates. Every run is
-recorded in [runs/runs.rst](runs/runs.rst), and `runs/signoff.csv` holds the
-figures of the release-1.1 sign-off. A rehearsal of `.ci/run` at commit
-5bb844d in a fresh clone with an empty HOME passed in 12 minutes.
-
 ## Tools
 
 The build needs these installed tools: OpenROAD and
@@ -157,8 +174,8 @@ flow stages in `flow/flow.mk` (`synth`, `floorplan`, `place`, `cts`, `grt`,
 changes (Brayer-MSU design plan, Flow stages). `make signoff` rebuilds
 everything from a clean checkout to GDS, the timing ECO included, and runs
 `signoff` (with `--record`, into `runs/signoff.csv`) and the project's own
-checks. From an empty `build/` it took 1 h 39 min in release-1.1, and it
-runs outside CI.
+checks at both speed grades. From an empty `build/` it took 2 h 32 min in
+release-1.2, and it runs outside CI.
 
 `build/` holds every result and is never committed.
 
