@@ -103,7 +103,9 @@ interface, Speed grades).
 Figures that rest on the typical-only SRAM and register-file views, timing
 through the macros, power and IR drop among them, are estimates. Every run is
 recorded in [runs/runs.rst](runs/runs.rst), and `runs/signoff.csv` holds the
-figures of the release-1.2 sign-off at both grades.
+figures of the release-1.2 sign-off at both grades. A rehearsal of
+`.ci/run` at commit aaf6dab in a fresh clone with an empty HOME passed in
+15 minutes.
 
 ### Release 1.1 (800 MHz, before the speed grade)
 
