@@ -490,6 +490,7 @@ Obligations of the environment).
   the frame comes back with ``hop`` (k - N) mod 128 (Brayer-MSU interface,
   Register ring, Frame handling).
 - ``scan_en`` is 0 in functional operation.
+- ``core_clk`` and ``ring_clk`` run continuously in functional operation.
 
 Scan
 ====

@@ -755,17 +755,18 @@ Periodic clear and configuration
 Periodic clear
 --------------
 
-A timer counts ``core_clk`` cycles. It is 0 in the cycle after the first edge
-at which ``core_rst_n`` is sampled high, and again in the cycle after the edge
+A timer counts ``core_clk`` cycles. It is 0 in the cycle after the last edge
+at which ``core_rst_n`` is sampled low, and again in the cycle after the edge
 that follows a change of the core copy of ``clear_interval``. With
 ``clear_interval`` N other than 0, the timer counts up to N x 256 - 1. A
 one-cycle clear pulse then clears all store-set ID word-valid flops and all
 last-store valid bits at the edge that ends that cycle, and the timer restarts
 from 0.
 With the default N of 256 and no change of the core copy, the clears fall at
-edges e1 + k x 65,536, where e1 is the first edge at which ``core_rst_n`` was
-sampled high and k = 1, 2 and so on. A clear costs no input cycle. With N = 0
-there is no periodic clear.
+edges e1 - 1 + k x 65,536, where e1 is the first edge at which ``core_rst_n``
+was sampled high and k = 1, 2 and so on. Whether a clear falls at the edge
+that follows a change is free. A clear costs no input cycle. With N = 0 there
+is no periodic clear.
 
 Seed change
 -----------
@@ -934,9 +935,10 @@ Register map
      - 0x0000
      - read only
 
-The four counters count in the core domain and are reset by core reset. A
-read returns a snapshot copy held in the ring domain, which ring reset sets
-to 0.
+The four counters count in the core domain and are reset by core reset. An
+event is counted at the edge given for it in this specification or up to two
+edges later. A read returns a snapshot copy held in the ring domain, which
+ring reset sets to 0.
 
 Crossings
 ---------
@@ -946,7 +948,9 @@ The configuration (seeds, interval and enables, 52 bits) crosses to
 through a two-flop synchronizer. The ring side loads the bundle only while
 the handshake is idle and then raises the request. The core side takes a
 copy when it sees the request with its acknowledge low, and the handshake
-repeats continuously. The counters cross the other way as a 64-bit snapshot
+repeats continuously. The core copy changes at most once in four ``ring_clk``
+cycles, and a value that a later write replaces within that time may never
+reach it. The counters cross the other way as a 64-bit snapshot
 under the same handshake. Neither the bundle nor the snapshot has a reset.
 A reset on the sending side thus cannot change them while the receiver
 captures them.
@@ -1095,7 +1099,7 @@ Requests that meet
    * - clear at the RD edge of an update
      - RD sees the word as before the clear, and WR at the next edge writes
        the whole word as read and modified and sets its flop
-   * - last-store write of a group and a clear at one edge
+   * - last-store or in-flight table write of a group and a clear at one edge
      - the clear wins
    * - new set ID while stores of an old set with that ID are in flight
      - groups taken up to edge t write the last-store table by t+3, and the
@@ -1150,6 +1154,7 @@ Obligations of the environment
   k. From a chain of N units the frame comes back with ``hop``
   (k - N) mod 128.
 * ``scan_en`` is 0 in functional operation.
+* ``core_clk`` and ``ring_clk`` run continuously in functional operation.
 * The ROB does not retire a load that a slice has reported until the squash
   request that covers it has been taken. The request for a report taken at
   edge r is on ``squash_valid`` in the cycle after edge r+1. Otherwise

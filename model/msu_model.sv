@@ -176,7 +176,7 @@ package msu_model_pkg;
       s.cfg = CONFIG_DEFAULT;
       s.clear_all_pending = 0;
       s.timer_restart_pending = 0;
-      s.timer = -1;
+      s.timer = 0;
       s.report_valid_q = 0;
       s.return_q = 0;
       s.dispatch_valid = 0;
