@@ -80,7 +80,10 @@ module msu_train_sequencer #(
   logic              second_pass;
 
   // table addresses
-  logic [9:0]        load_ssit_index;
+  logic [9:0]        load_ssit_index_rd;   // hashed with the seeds of the current cycle
+  logic [9:0]        store_ssit_index_rd;
+  logic [10:0]       load_sp_index_rd;
+  logic [9:0]        load_ssit_index;      // hashed with the seeds of the RD cycle
   logic [9:0]        store_ssit_index;
   logic [10:0]       load_sp_index;
   logic              same_word;
@@ -195,17 +198,29 @@ module msu_train_sequencer #(
   assign ilt_rd_slot = update_slot;
 
   // TABLE ADDRESSES
-  // The hashes use the seeds of the current cycle. A seed change between the read and the write
-  // is harmless, because its clear lands on the write edge and wins over the write.
-  assign load_ssit_index = msu_pkg::ssit_index(load_pc, cfg_ssit_seed);
-  assign store_ssit_index = msu_pkg::ssit_index(update_store_pc, cfg_ssit_seed);
-  assign load_sp_index = msu_pkg::sp_index(load_pc, cfg_sp_seed);
+  // RD hashes the PCs with the seeds of its own cycle. The indexes are kept at the RD edge, and
+  // WR takes its entry selects, rule decision, second-pass decision and write words from them,
+  // so that a seed change at the RD edge cannot pick entries of other PCs in the word read.
+  assign load_ssit_index_rd = msu_pkg::ssit_index(load_pc, cfg_ssit_seed);
+  assign store_ssit_index_rd = msu_pkg::ssit_index(update_store_pc, cfg_ssit_seed);
+  assign load_sp_index_rd = msu_pkg::sp_index(load_pc, cfg_sp_seed);
+
+  always_ff @(posedge clk) begin
+    if (state == TABLE_READ) begin
+      load_ssit_index <= load_ssit_index_rd;
+      store_ssit_index <= store_ssit_index_rd;
+      load_sp_index <= load_sp_index_rd;
+    end
+  end
+
   assign same_word = load_ssit_index[9:2] == store_ssit_index[9:2];
 
+  // The read words name the words read in RD, in RD and in WR alike: the tables set their
+  // word-valid flops in WR from them.
   assign train_rd = state == TABLE_READ;
-  assign train_rd_load_ssit_word = load_ssit_index[9:2];
-  assign train_rd_store_ssit_word = store_ssit_index[9:2];
-  assign train_rd_load_sp_word = load_sp_index[10:3];
+  assign train_rd_load_ssit_word = state == TABLE_WRITE ? load_ssit_index[9:2] : load_ssit_index_rd[9:2];
+  assign train_rd_store_ssit_word = state == TABLE_WRITE ? store_ssit_index[9:2] : store_ssit_index_rd[9:2];
+  assign train_rd_load_sp_word = state == TABLE_WRITE ? load_sp_index[10:3] : load_sp_index_rd[10:3];
 
   // STORE-SET RULES
   always_comb begin
