@@ -51,16 +51,18 @@ foreach inst [$block getInsts] {
   puts "cell [$master getName] [$master getType] $signals [$inst getPlacementStatus] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 
-# Clock nets: a leaf net reaches the clock pin of a register, clock gate or
-# macro; a trunk net drives only clock buffers.
-proc sinks {net} {
-  set count 0
+# Clock nets: a leaf net is driven by the last buffer level (a leaf buffer or
+# a clock gate) and reaches register or macro clock pins. Every clock net
+# above it is trunk, a net that feeds a clock gate's clock pin included.
+proc is_leaf {net} {
+  set sinks 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set master [[$iterm getInst] getMaster]
-    if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} { incr count }
+    if {[string match ICG* [$master getName]]} { return 0 }
+    if {[$master isSequential] || [$master isBlock]} { incr sinks }
   }
-  return $count
+  return [expr {$sinks > 0}]
 }
 
 # Wires: each segment and via metal shape of every signal and clock net.
@@ -70,7 +72,7 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   set kind signal
-  if {$type eq "CLOCK"} { set kind [expr {[sinks $net] ? "leaf" : "trunk"}] }
+  if {$type eq "CLOCK"} { set kind [expr {[is_leaf $net] ? "leaf" : "trunk"}] }
   set name [$net getName]
   set pins {}
   foreach iterm [$net getITerms] {

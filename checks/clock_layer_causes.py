@@ -33,13 +33,16 @@ JOG_UM = 1.0
 
 
 def is_leaf(net):
+    sinks = 0
     for iterm in net.getITerms():
         if iterm.isOutputSignal():
             continue
         master = iterm.getInst().getMaster()
-        if master.isSequential() or master.isBlock() or master.getName().startswith("ICG"):
-            return True
-    return False
+        if master.getName().startswith("ICG"):
+            return False
+        if master.isSequential() or master.isBlock():
+            sinks += 1
+    return sinks > 0
 
 
 def wire_shapes(net):

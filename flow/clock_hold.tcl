@@ -118,13 +118,16 @@ proc msu_step_figures {name start} {
   utl::info FLW 930 [format "%s: %.1f min, peak memory %s" $name $minutes $peak]
 }
 
-# A leaf clock net reaches the clock pin of a register, clock gate or macro;
-# every other clock net belongs to the trunk (as in detail_route.tcl).
+# A leaf clock net is driven by the last buffer level (a leaf buffer or a
+# clock gate) and reaches register or macro clock pins. Every clock net above
+# it is trunk, a net that feeds a clock gate's clock pin included.
 proc msu_is_leaf {net} {
+  set sinks 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set master [[$iterm getInst] getMaster]
-    if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} { return 1 }
+    if {[string match ICG* [$master getName]]} { return 0 }
+    if {[$master isSequential] || [$master isBlock]} { incr sinks }
   }
-  return 0
+  return [expr {$sinks > 0}]
 }

@@ -4,23 +4,14 @@
 # detailed-route step.
 
 # CLOCK NETS
-# A leaf net reaches the clock pin of a register, clock gate or macro, and
-# every other clock net belongs to the trunk.
+# Leaf and trunk as msu_is_leaf in clock_hold.tcl gives them.
+source $::env(MSU_FLOW_DIR)/clock_hold.tcl
 set block [ord::get_db_block]
 set leaves {}
 set trunk {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
-      set leaf 1
-      break
-    }
-  }
-  if {$leaf} { lappend leaves $net } else { lappend trunk $net }
+  if {[msu_is_leaf $net]} { lappend leaves $net } else { lappend trunk $net }
 }
 
 proc route_clock_layers {layers args} {

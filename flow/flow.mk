@@ -212,7 +212,7 @@ grt-skew:
 # must also see that object among the check's offenders, since the routed
 # database may fail the same item already (route-3 fails both clock-layer
 # items, and the trunk case then passed on the old failure alone).
-MSU_LAYOUT_CASES = reserved_wire:reserved leaf_on_m6:clock_layers trunk_on_m4:clock_layers \
+MSU_LAYOUT_CASES = reserved_wire:reserved leaf_on_m6:clock_layers trunk_on_m4:clock_layers gate_feed_on_m4:clock_layers \
 	padding_lost:padding slvt_share:slvt skew:skew
 
 layout-check-cases:

@@ -169,8 +169,8 @@ utl::info FLW 965 "Clock gates: $flattened gated branches flattened, $lifted gat
 # and each clock gate output is such a root. Once a gate drives its registers
 # directly, that net is a leaf, routed on M2 to M5 among the signals, where
 # the rule slowed the detailed router (route-3: 757 such nets, 5 h 44 min).
-# Leaf nets, those that reach a register, clock gate or macro clock pin,
-# keep the default rule; the trunk keeps its own.
+# Every net that reaches a register, clock gate or macro clock pin takes the
+# default rule here. The trunk step clears it on the rest of the trunk.
 set cleared 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] eq "NULL"} continue
