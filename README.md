@@ -18,6 +18,22 @@ and south edges, the in-flight load table in the north-east.*
 
 ## Status
 
+**Release 1.3 in progress: not signed off at the current commit.** Two
+faults are mended since release 1.2, and its sign-off below holds for commit
+acc607f only.
+
+- RTL (af04bff): a seed change at the RD edge of a training update made
+  WR pick entries with the new seed in words read with the old one, so a
+  trained pair could look new, take a set ID and run a second pass. The
+  sequencer now keeps the RD cycle's indexes for WR.
+- Flow and layout check (ea4b980): a clock net that feeds a clock gate's
+  clock pin is trunk and is routed on M6 and M7. Release 1.2 routed these
+  nets, the nets above the clock gates that moved up past their leaf buffers,
+  as leaves on M2 to M5, and its layout check classed them as leaves too, so
+  its clock-layer figure below does not hold for them.
+- A new layout of this RTL and flow is being built and signed off at both
+  grades. Until it lands, the figures below are release 1.2's.
+
 **Release 1.2: signed off at 800 MHz and at 900 MHz on one layout.** The
 900 MHz speed grade has the same function, cycle behaviour, macros, outline
 and pins as release 1.1. The layout is built against the 900 MHz constraints
