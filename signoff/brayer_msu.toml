@@ -72,3 +72,9 @@ top = "msu_store_join_tb"
 files = ["tb/msu_store_join_tb.sv"]
 plusargs = ["+test=store_join", "+test=store_join +ssit_seed=2a5", "+test=store_words", "+test=store_words +base_word=ff",
             "+test=load_words", "+test=load_words +base_word=ff"]
+
+# SEED RD BENCH
+[[extra_bench]]
+top = "msu_seed_rd_tb"
+files = ["tb/msu_seed_rd_tb.sv"]
+plusargs = ["+test=seed_rd"]
