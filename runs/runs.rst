@@ -401,3 +401,15 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 0 router violations; routing, drc and lvs pass
      - 7,346 cell area (sign-off), 50,031 cells, 16.8% SLVT
      - `release-1.2 <release-1.2.rst>`_
+   * - route-11 (release 1.3 RTL and clock classes)
+     - af04bff (flow ea4b980 from empty)
+     - ``make signoff`` from an empty build; 704 trunk nets routed on M6
+       and M7 with 0 violations, mend 10 nets; stopped in the repair step
+       (210 findings after two passes, then DRT-1231)
+     - -4.3 at global route (900 MHz, flow's report)
+     - -21.9 at global route
+     - +35.0 (SS), +14.9 (FF), global route
+     - 0 at global route
+     - not routed to the end
+     - 7,328 cell area, 50,216 cells, 15.7% SLVT (global route)
+     - `route-11 <route-11.rst>`_

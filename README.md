@@ -31,8 +31,16 @@ acc607f only.
   nets, the nets above the clock gates that moved up past their leaf buffers,
   as leaves on M2 to M5, and its layout check classed them as leaves too, so
   its clock-layer figure below does not hold for them.
-- A new layout of this RTL and flow is being built and signed off at both
-  grades. Until it lands, the figures below are release 1.2's.
+- The first layout of this RTL and flow, route-11
+  ([runs/route-11.rst](runs/route-11.rst)), stopped in the route stage's
+  repair step: 210 end-of-line findings on M4 and M5 after two passes, then
+  DRT-1231 on a flop's D pin. Its trunk step routed 704 trunk nets with 0
+  violations, and the mend step left no trunk piece below M6 over 1.0 um.
+  There is no routed database, sign-off or own check of release 1.3 yet.
+- On the release-1.2 build made again, 364 clock nets feed a clock gate,
+  with 2,213 um of wire below M6, and the layout check with the new rule
+  fails there (645 pieces over 1.0 um on 161 of them).
+- The figures below are release 1.2's.
 
 **Release 1.2: signed off at 800 MHz and at 900 MHz on one layout.** The
 900 MHz speed grade has the same function, cycle behaviour, macros, outline
