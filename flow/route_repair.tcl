@@ -49,9 +49,116 @@ foreach net $trunk {
 }
 utl::info FLW 921 "Route repair: [llength $trunk] trunk nets kept without guides, [llength $leaves] leaf nets and the signals free"
 
+# SIGNALS BESIDE THE TRUNK ROUTED AGAIN
+# The signal step kept only plain spacing to the held trunk, and the router
+# does not mend an end-of-line keep-out against a net without guides: in
+# route-11, with the trunk down to the clock gates' pins, 190 of 212 findings
+# of this step's first pass lay between signals and trunk wire on M4 and M5,
+# and two passes cleared 4 of them. A signal net with a shape on M2 to M5
+# within 0.1 um of trunk wire on the same layer loses its wire here and is
+# routed again from its guides, with the trunk as real wire.
+proc msu_shape_boxes {shape} {
+  if {[lindex $shape 0] ne "via"} {
+    lassign $shape layer x1 y1 x2 y2
+    return [list [list [$layer getName] $x1 $y1 $x2 $y2]]
+  }
+  lassign $shape - via x y
+  set boxes {}
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL"} continue
+    lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+      [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+  }
+  return $boxes
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round(0.1 * $dbu)}]
+set cell [expr {2 * $dbu}]
+array set near {}
+foreach net $trunk {
+  foreach shape [msu_wire_shapes [$net getWire]] {
+    foreach box [msu_shape_boxes $shape] {
+      lassign $box name x1 y1 x2 y2
+      if {$name ni {M2 M3 M4 M5}} continue
+      set x1 [expr {$x1 - $reach}]
+      set y1 [expr {$y1 - $reach}]
+      set x2 [expr {$x2 + $reach}]
+      set y2 [expr {$y2 + $reach}]
+      for {set gx [expr {$x1 / $cell}]} {$gx <= $x2 / $cell} {incr gx} {
+        for {set gy [expr {$y1 / $cell}]} {$gy <= $y2 / $cell} {incr gy} {
+          lappend near($name,$gx,$gy) [list $x1 $y1 $x2 $y2]
+        }
+      }
+    }
+  }
+}
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set hit 0
+  foreach shape [msu_wire_shapes $wire] {
+    foreach box [msu_shape_boxes $shape] {
+      lassign $box name x1 y1 x2 y2
+      if {$name ni {M2 M3 M4 M5}} continue
+      for {set gx [expr {$x1 / $cell}]} {$gx <= $x2 / $cell && !$hit} {incr gx} {
+        for {set gy [expr {$y1 / $cell}]} {$gy <= $y2 / $cell && !$hit} {incr gy} {
+          if {![info exists near($name,$gx,$gy)]} continue
+          foreach other $near($name,$gx,$gy) {
+            lassign $other bx1 by1 bx2 by2
+            if {$x1 <= $bx2 && $bx1 <= $x2 && $y1 <= $by2 && $by1 <= $y2} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+      if {$hit} break
+    }
+    if {$hit} break
+  }
+  if {$hit} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+array unset near
+utl::info FLW 926 "Route repair: $cleared signal nets within 0.1 um of trunk wire on M2 to M5 routed again"
+
+# The router can stop with DRT-1231 on a pin that pin access served at the
+# start of the session (route-11: a flop's D pin, in the third pass, twice).
+# The nets of the pins that it names lose their wire, and the router starts
+# again, at most three times.
 set drc $::env(REPORTS_DIR)/5_route_drc.rpt
-detailed_route -output_drc $drc -output_maze $::env(RESULTS_DIR)/maze.log \
-  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+set log_path $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+set retried {}
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $drc -output_maze $::env(RESULTS_DIR)/maze.log \
+                 -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5} message]} break
+  set stream [open $log_path]
+  set text [read $stream]
+  close $stream
+  set fresh 0
+  foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    if {$pin in $retried} continue
+    lappend retried $pin
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    utl::warn FLW 919 "Route repair: [[$iterm getNet] getName] of $pin routed again after DRT-1231"
+    incr fresh
+  }
+  if {!$fresh || $attempt >= 3} {
+    utl::error FLW 918 "Route repair: the router stopped ($message), [llength $retried] pins retried"
+  }
+}
 foreach {net guides} $aside {
   foreach guide $guides {
     lassign $guide layer via_layer box congested jumper connected

@@ -105,3 +105,37 @@ What was not run
 Final stage, ECO, both sign-off runs, the own checks and the hand-off views
 of this build. The cause of the repair step's findings and of DRT-1231 is
 not settled here.
+
+Repair step tried again by hand
+-------------------------------
+
+Both tries below ran ``flow/route_repair.tcl`` of the working tree on this
+build's ``5_2_signal.odb``, through the flow's ``run`` target with the route
+stage's settings, outside ``make layout``.
+
+A one-pass probe (``-droute_end_iter 1``, report after the second pass)
+sorted the 212 findings by what they join: 190 lie between a signal and
+trunk wire, 116 of them with a net that feeds a clock gate, and 20 between a
+signal and a leaf::
+
+    48 Lef58EolKeepOut M4 signal + trunk (feeds a clock gate)
+    45 Lef58EolKeepOut M5 signal + trunk (feeds a clock gate)
+    24 Lef58EolKeepOut M4 signal + trunk
+    18 Lef58EolKeepOut M5 signal + trunk
+    15 Lef58SpacingEndOfLine M4 signal + trunk (feeds a clock gate)
+
+The signal step keeps only plain spacing to the held trunk, and in the
+repair step the trunk has no guides, so the router has to move the signal;
+two passes moved 4. The repair step now first takes the wire off every
+signal net with a shape on M2 to M5 within 0.1 um of trunk wire on the same
+layer, so that these nets are routed again with the trunk as real wire::
+
+    [INFO FLW-0926] Route repair: 5251 signal nets within 0.1 um of trunk wire on M2 to M5 routed again
+    [INFO DRT-0199]   Number of violations = 21868.
+    [INFO DRT-0199]   Number of violations = 1933.
+    [ERROR DRT-1231] Pin u_stage4.data_out\[228\]$_DFF_P_/D does not have access point
+
+The router stopped again in its third pass, on the same pin. The step now
+also catches DRT-1231, takes the wire off the named pin's net and starts
+the router again, at most three times (FLW-0919, FLW-0918). That try was
+started at 21:03 on the same database; its outcome is not in this record.
