@@ -52,9 +52,9 @@ utl::info FLW 921 "Route repair: [llength $trunk] trunk nets kept without guides
 # SIGNALS BESIDE THE TRUNK ROUTED AGAIN
 # The signal step kept only plain spacing to the held trunk, and the router
 # does not mend an end-of-line keep-out against a net without guides: in
-# route-11, with the trunk down to the clock gates' pins, 190 of 212 findings
-# of this step's first pass lay between signals and trunk wire on M4 and M5,
-# and two passes cleared 4 of them. A signal net with a shape on M2 to M5
+# route-11, with the trunk down to the clock gates' pins, 182 of the 210
+# findings after two passes lay between signals and trunk wire, nearly all on
+# M4 and M5, and those two passes had cleared 4 of 214. A signal net with a shape on M2 to M5
 # within 0.1 um of trunk wire on the same layer loses its wire here and is
 # routed again from its guides, with the trunk as real wire.
 proc msu_shape_boxes {shape} {

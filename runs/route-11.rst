@@ -113,10 +113,11 @@ Both tries below ran ``flow/route_repair.tcl`` of the working tree on this
 build's ``5_2_signal.odb``, through the flow's ``run`` target with the route
 stage's settings, outside ``make layout``.
 
-A one-pass probe (``-droute_end_iter 1``, report after the second pass)
-sorted the 212 findings by what they join: 190 lie between a signal and
-trunk wire, 116 of them with a net that feeds a clock gate, and 20 between a
-signal and a leaf::
+A probe of two passes (``-droute_end_iter 1``) wrote the 210 findings, and
+its 202 end-of-line findings were sorted by what they join: 182 lie between
+a signal and trunk wire, 121 of them with a net that feeds a clock gate, 16
+between a signal and a leaf and 4 between a leaf and trunk wire (the 8
+spacing findings were not sorted)::
 
     48 Lef58EolKeepOut M4 signal + trunk (feeds a clock gate)
     45 Lef58EolKeepOut M5 signal + trunk (feeds a clock gate)
@@ -126,7 +127,7 @@ signal and a leaf::
 
 The signal step keeps only plain spacing to the held trunk, and in the
 repair step the trunk has no guides, so the router has to move the signal;
-two passes moved 4. The repair step now first takes the wire off every
+two passes cleared 4. The repair step now first takes the wire off every
 signal net with a shape on M2 to M5 within 0.1 um of trunk wire on the same
 layer, so that these nets are routed again with the trunk as real wire::
 
