@@ -36,7 +36,13 @@ acc607f only.
   repair step: 210 end-of-line findings on M4 and M5 after two passes, then
   DRT-1231 on a flop's D pin. Its trunk step routed 704 trunk nets with 0
   violations, and the mend step left no trunk piece below M6 over 1.0 um.
-  There is no routed database, sign-off or own check of release 1.3 yet.
+  Most findings lie between signals and trunk wire, which the signal step
+  keeps at plain spacing only. The repair step now routes the signals
+  beside the trunk again and retries on DRT-1231 (af9812d). Tried by hand
+  on route-11's database, it went from 21,868 to 1,933 findings in two
+  passes before the router stopped on the same pin, and the retry has not
+  been seen to end. There is no routed database, sign-off or own check of
+  release 1.3 yet.
 - On the release-1.2 build made again, 364 clock nets feed a clock gate,
   with 2,213 um of wire below M6, and the layout check with the new rule
   fails there (645 pieces over 1.0 um on 161 of them).
