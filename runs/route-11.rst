@@ -136,7 +136,26 @@ layer, so that these nets are routed again with the trunk as real wire::
     [INFO DRT-0199]   Number of violations = 1933.
     [ERROR DRT-1231] Pin u_stage4.data_out\[228\]$_DFF_P_/D does not have access point
 
-The router stopped again in its third pass, on the same pin. The step now
-also catches DRT-1231, takes the wire off the named pin's net and starts
-the router again, at most three times (FLW-0919, FLW-0918). That try was
-started at 21:03 on the same database; its outcome is not in this record.
+The router stopped again in its third pass, on the same pin. The step then
+also caught DRT-1231, took the wire off the named pin's net and started the
+router again (FLW-0919). That worked, but the second start routed the
+cleared nets anew and stalled::
+
+    [WARNING FLW-0919] Route repair: stage3_group\[228\] of u_stage4.data_out\[228\]$_DFF_P_/D routed again after DRT-1231
+    [INFO DRT-0199]   Number of violations = 23500.
+    [INFO DRT-0199]   Number of violations = 3562.
+    [INFO DRT-0199]   Number of violations = 2399.
+    [INFO DRT-0199]   Number of violations = 1643.
+    [INFO DRT-0199]   Number of violations = 1621.      (and so through the 64th pass)
+
+Of the 1,621 findings, 840 are end-of-line keep-outs on M2 and 98 shorts on
+M2, where the cleared signals reach their pins beside the trunk's via
+stacks. Rerouting the signals beside the trunk is therefore worse than the
+plain repair (210), and it is taken out of the step again. The DRT-1231
+retry stays. The plain repair with the retry was started next on the same
+database; its outcome is not in this record.
+
+The findings come from the trunk's stacks down to the clock gates' and
+leaf buffers' pins among the flops, which the signal step meets only at
+plain spacing. A cure upstream, such as fences that keep the end-of-line
+distance to the trunk in the leaf and signal steps, has not been tried.

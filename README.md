@@ -37,11 +37,12 @@ acc607f only.
   DRT-1231 on a flop's D pin. Its trunk step routed 704 trunk nets with 0
   violations, and the mend step left no trunk piece below M6 over 1.0 um.
   Most findings lie between signals and trunk wire, which the signal step
-  keeps at plain spacing only. The repair step now routes the signals
-  beside the trunk again and retries on DRT-1231 (af9812d). Tried by hand
-  on route-11's database, it went from 21,868 to 1,933 findings in two
-  passes before the router stopped on the same pin, and the retry has not
-  been seen to end. There is no routed database, sign-off or own check of
+  keeps at plain spacing only. Rerouting the 5,251 signals beside the
+  trunk in the repair step, tried by hand on route-11's database, stalled
+  at 1,621 findings, mostly on M2, and was taken out again. The step now
+  only retries after DRT-1231, with the named pin's net unrouted, which
+  got the router past that pin; whether the plain repair then converges
+  has not been seen. There is no routed database, sign-off or own check of
   release 1.3 yet.
 - On the release-1.2 build made again, 364 clock nets feed a clock gate,
   with 2,213 um of wire below M6, and the layout check with the new rule
