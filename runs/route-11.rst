@@ -152,8 +152,14 @@ Of the 1,621 findings, 840 are end-of-line keep-outs on M2 and 98 shorts on
 M2, where the cleared signals reach their pins beside the trunk's via
 stacks. Rerouting the signals beside the trunk is therefore worse than the
 plain repair (210), and it is taken out of the step again. The DRT-1231
-retry stays. The plain repair with the retry was started next on the same
-database; its outcome is not in this record.
+retry stays. The plain repair with the retry ran next on the same database
+(51.7 min, 21.8 GB): the router stopped on the same pin in its third pass,
+started again with that net unrouted, and then ran all 64 passes at 210
+findings, the same mix as above, so the plain repair cannot clear them::
+
+    [WARNING FLW-0922] Route repair: 5 trunk nets changed: clknet_4_2__leaf_core_clk_gates_12 ...
+    [INFO FLW-0925] Route repair: 10 leaf nets rerouted: ...
+    [INFO FLW-0927] Route repair: 210 violations after the repair
 
 The findings come from the trunk's stacks down to the clock gates' and
 leaf buffers' pins among the flops, which the signal step meets only at

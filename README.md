@@ -40,9 +40,10 @@ acc607f only.
   keeps at plain spacing only. Rerouting the 5,251 signals beside the
   trunk in the repair step, tried by hand on route-11's database, stalled
   at 1,621 findings, mostly on M2, and was taken out again. The step now
-  only retries after DRT-1231, with the named pin's net unrouted, which
-  got the router past that pin; whether the plain repair then converges
-  has not been seen. There is no routed database, sign-off or own check of
+  only retries after DRT-1231, with the named pin's net unrouted. That got
+  the router past the pin, but the plain repair then ran all 64 passes at
+  210 findings, so the cure has to come before it (the leaf and signal
+  steps' spacing to the trunk, not yet tried). There is no routed database, sign-off or own check of
   release 1.3 yet.
 - On the release-1.2 build made again, 364 clock nets feed a clock gate,
   with 2,213 um of wire below M6, and the layout check with the new rule
