@@ -2,7 +2,8 @@
 # A net that keeps its wiring while the detailed router routes other nets is
 # held here: its wire is detached, its guides are put aside, and each metal
 # and cut shape of its wire above M1 stands as a routing obstruction, which
-# the router keeps clear of by the spacing rules. Afterwards the obstructions
+# the router keeps clear of by the spacing rules, lengthened at its ends on
+# M3 to M7 for the end-of-line rules (below). Afterwards the obstructions
 # go and the net gets its wire and guides back unchanged.
 #
 # Held as special nets instead (as the ECO's routing of its far-load buffers
@@ -13,8 +14,45 @@
 # a session, so these are made before it, and the router does its own pin
 # access.
 
+# END-OF-LINE ROOM
+# The router keeps only the plain spacing to an obstruction, not the
+# end-of-line rules, whose forward reach on M3 to M7 exceeds it (LEF58
+# EOLKEEPOUT forward extension 0.031 um on M3, 0.048 um on M4 to M7, against
+# spacings of 0.018, 0.024 and 0.032 um; ENDTOEND 0.031 and 0.04 um). Each
+# obstruction on those layers therefore reaches beyond its shape at both ends
+# of its long side (the layer's direction for a square) by the difference,
+# rounded up: a signal that ends on the same track then stops far enough from
+# a held line end. Cause (run route-11): the repair step, with every wire
+# real, found 202 end-of-line findings, nearly all between a signal line end
+# and a held via stack's pad on the same track of M4 or M5, 0.035 um apart
+# where 0.048 um is due. M2 keeps the bare shape: its pads sit at the cells'
+# pins, where a longer obstruction would take other pins' access points.
+proc msu_fence_reach {layer dbu} {
+  set reach [dict create M3 0.014 M4 0.028 M5 0.028 M6 0.020 M7 0.020]
+  set name [$layer getName]
+  if {![dict exists $reach $name]} { return 0 }
+  return [expr {round([dict get $reach $name] * $dbu)}]
+}
+
+proc msu_fence_create {block layer x1 y1 x2 y2 dbu} {
+  set reach [msu_fence_reach $layer $dbu]
+  if {$reach > 0} {
+    set w [expr {$x2 - $x1}]
+    set h [expr {$y2 - $y1}]
+    if {$w > $h || ($w == $h && [$layer getDirection] eq "HORIZONTAL")} {
+      set x1 [expr {$x1 - $reach}]
+      set x2 [expr {$x2 + $reach}]
+    } else {
+      set y1 [expr {$y1 - $reach}]
+      set y2 [expr {$y2 + $reach}]
+    }
+  }
+  return [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+}
+
 proc msu_fence_nets {block nets} {
   set held {}
+  set dbu [$block getDbUnitsPerMicron]
   foreach net $nets {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
@@ -25,14 +63,14 @@ proc msu_fence_nets {block nets} {
         foreach box [$via getBoxes] {
           set layer [$box getTechLayer]
           if {$layer eq "NULL" || [$layer getName] eq "M1"} continue
-          lappend fences [odb::dbObstruction_create $block $layer \
+          lappend fences [msu_fence_create $block $layer \
             [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] $dbu]
         }
       } else {
         lassign $shape layer x1 y1 x2 y2
         if {[$layer getName] eq "M1"} continue
-        lappend fences [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+        lappend fences [msu_fence_create $block $layer $x1 $y1 $x2 $y2 $dbu]
       }
     }
     set guides {}
