@@ -413,3 +413,15 @@ rest on the typical-only SRAM and register-file views are estimates.
      - not routed to the end
      - 7,328 cell area, 50,216 cells, 15.7% SLVT (global route)
      - `route-11 <route-11.rst>`_
+   * - route-12 (trial of the signal and repair steps)
+     - af04bff (flow 438c8b0 on route-11's leaf-step database)
+     - signal and repair steps by hand at seven threads, held clock wiring
+       with end-of-line room; repair 8, 7, 7, 0 violations; 0 trunk pieces
+       below M6 over 1.0 um
+     - n/a (not extracted)
+     - n/a
+     - n/a
+     - 0 at global route (route-11)
+     - 0 router violations
+     - as route-11
+     - `route-12 <route-12.rst>`_

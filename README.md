@@ -45,6 +45,15 @@ acc607f only.
   210 findings, so the cure has to come before it (the leaf and signal
   steps' spacing to the trunk, not yet tried). There is no routed database, sign-off or own check of
   release 1.3 yet.
+- route-12 ([runs/route-12.rst](runs/route-12.rst)) found the cause on
+  route-11's database: signal line ends 0.035 um from held via-stack pads
+  on the same track, where the end-of-line rules want 0.048 um, since the
+  router keeps only plain spacing to an obstruction. The held clock wiring
+  now reaches beyond each shape's line ends on M3 to M7 (438c8b0). The
+  signal and repair steps run again by hand on route-11's leaf-step
+  database with it ended at 0 violations (8, 7, 7, 0 in the repair), and
+  the clock-layer check passed there (0 trunk pieces below M6 over
+  1.0 um). The release-1.3 build at 438c8b0 is running.
 - On the release-1.2 build made again, 364 clock nets feed a clock gate,
   with 2,213 um of wire below M6, and the layout check with the new rule
   fails there (645 pieces over 1.0 um on 161 of them).
