@@ -188,6 +188,131 @@ dict for {dbinst twin_master} $candidates {
 }
 utl::info FLW 999 "ECO: [llength $pins] pins over 300 ps, [dict size $candidates] drivers moved to a faster flavour for slew"
 
+# SLEW BUFFER ON A LONG NET
+# A net whose load pins stay over 300 ps with its driver already swapped is
+# limited by its wire, not by its driver. release-1.3's first ECO moved the
+# BUFx16f on the clock gates' test-enable net of u_stage2 and u_stage3 (58
+# loads over 74 um, all its 219 um of wire on M2 to M5) from RVT to LVT, and
+# sign-off still read 0.323 ns at the three farthest gates (limit 0.32).
+# Such a net gets one buffer of the driver's cell at the middle of its far
+# loads (those beyond half of the farthest load's distance from the driver),
+# which then drive only that buffer's net. The new buffer is legalised with
+# every other cell locked, the fill is laid again, and the changed nets are
+# routed globally and in detail on the routed database; every other wire
+# stays. Only the nets that this pass changes lose their wire.
+set slow_nets {}
+foreach pin [msu_slew_pins] {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  set net [$iterm getNet]
+  if {[$net getSigType] ne "SIGNAL" || [$net getName] in $slow_nets} continue
+  lappend slow_nets [$net getName]
+}
+utl::info FLW 980 "ECO: [llength $slow_nets] nets with pins over 300 ps after the swap: $slow_nets"
+if {[llength $slow_nets]} {
+  set dbu [$block getDbUnitsPerMicron]
+  # Placement padding as flow/rules.tcl sets it: one site each side of every
+  # cell with six or more signal pins.
+  set padded {}
+  foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+      if {![$master isCore]} continue
+      set signals 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} { incr signals }
+      }
+      if {$signals >= 6} { lappend padded [$master getName] }
+    }
+  }
+  set_placement_padding -masters $padded -left 1 -right 1
+  set_routing_layers -signal M2-M7 -clock M2-M7
+  set_global_routing_layer_adjustment M2 0.55
+  set_global_routing_layer_adjustment M3 0.45
+  set_global_routing_layer_adjustment M4 0.2
+  set_global_routing_layer_adjustment M5-M7 0.15
+  global_route -start_incremental
+
+  set changed_nets {}
+  set new_insts {}
+  set index 0
+  foreach name $slow_nets {
+    set net [$block findNet $name]
+    set driver ""
+    set loads {}
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} { set driver $it } else { lappend loads $it }
+    }
+    if {$driver eq "" || [llength $loads] < 2} {
+      utl::warn FLW 981 "ECO: $name has no cell driver or one load, left as it is"
+      continue
+    }
+    lassign [$driver getAvgXY] - dx dy
+    set far_distance 0
+    foreach it $loads {
+      lassign [$it getAvgXY] - x y
+      set far_distance [expr {max($far_distance, abs($x - $dx) + abs($y - $dy))}]
+    }
+    set far {}
+    set sx 0
+    set sy 0
+    foreach it $loads {
+      lassign [$it getAvgXY] - x y
+      if {abs($x - $dx) + abs($y - $dy) > $far_distance / 2} {
+        lappend far "[[$it getInst] getName]/[[$it getMTerm] getName]"
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+    }
+    set cell [[[$driver getInst] getMaster] getName]
+    set x [expr {$sx / double([llength $far]) / $dbu}]
+    set y [expr {$sy / double([llength $far]) / $dbu}]
+    incr index
+    # odb names carry the escapes that get_pins wants. insert_buffer appends
+    # a number to the names that it is given.
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $far] \
+      -location [list $x $y] -buffer_name eco_slew_buffer_$index -net_name eco_slew_net_$index]]
+    lappend new_insts $buffer
+    lappend changed_nets $name
+    foreach it [$buffer getITerms] {
+      if {[$it isOutputSignal]} { lappend changed_nets [[$it getNet] getName] }
+    }
+    utl::info FLW 982 [format "ECO: %s, %d of %d loads over %.1f um from its driver, to %s at (%.2f %.2f) um" \
+      $name [llength $far] [llength $loads] [expr {$far_distance / 2.0 / $dbu}] [$buffer getName] $x $y]
+  }
+
+  remove_fillers
+  set statuses {}
+  foreach inst [$block getInsts] {
+    if {$inst in $new_insts} continue
+    lappend statuses $inst [$inst getPlacementStatus]
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+  detailed_placement
+  foreach {inst status} $statuses { $inst setPlacementStatus $status }
+  foreach inst $new_insts {
+    utl::info FLW 983 "ECO: [$inst getName] placed at [$inst getLocation]"
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  foreach name $changed_nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  set drc $::env(REPORTS_DIR)/6_eco_drc.rpt
+  detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1
+  set violations 0
+  if {[file exists $drc]} {
+    set stream [open $drc]
+    set violations [llength [regexp -all -inline {violation type} [read $stream]]]
+    close $stream
+  }
+  if {$violations || ![design_is_routed]} {
+    utl::error FLW 984 "ECO: $violations route violations, or unrouted nets, after the slew buffers"
+  }
+  utl::info FLW 979 "ECO: [llength $new_insts] slew buffers routed with 0 violations; nets routed again: $changed_nets"
+}
+
 # SUPPLY STACKS ON THE OTHER RAIL
 # A supply via from M5 up whose M5 landing overlaps an M5 strap of the other
 # rail shorts the rails (found by sign-off LVS in route-2, at the foot of the

@@ -33,27 +33,20 @@ acc607f only.
   its clock-layer figure below does not hold for them.
 - The first layout of this RTL and flow, route-11
   ([runs/route-11.rst](runs/route-11.rst)), stopped in the route stage's
-  repair step: 210 end-of-line findings on M4 and M5 after two passes, then
-  DRT-1231 on a flop's D pin. Its trunk step routed 704 trunk nets with 0
-  violations, and the mend step left no trunk piece below M6 over 1.0 um.
-  Most findings lie between signals and trunk wire, which the signal step
-  keeps at plain spacing only. Rerouting the 5,251 signals beside the
-  trunk in the repair step, tried by hand on route-11's database, stalled
-  at 1,621 findings, mostly on M2, and was taken out again. The step now
-  only retries after DRT-1231, with the named pin's net unrouted. That got
-  the router past the pin, but the plain repair then ran all 64 passes at
-  210 findings, so the cure has to come before it (the leaf and signal
-  steps' spacing to the trunk, not yet tried). There is no routed database, sign-off or own check of
-  release 1.3 yet.
-- route-12 ([runs/route-12.rst](runs/route-12.rst)) found the cause on
-  route-11's database: signal line ends 0.035 um from held via-stack pads
-  on the same track, where the end-of-line rules want 0.048 um, since the
-  router keeps only plain spacing to an obstruction. The held clock wiring
-  now reaches beyond each shape's line ends on M3 to M7 (438c8b0). The
-  signal and repair steps run again by hand on route-11's leaf-step
-  database with it ended at 0 violations (8, 7, 7, 0 in the repair), and
-  the clock-layer check passed there (0 trunk pieces below M6 over
-  1.0 um). The release-1.3 build at 438c8b0 is running.
+  repair step with 210 end-of-line findings on M4 and M5. route-12
+  ([runs/route-12.rst](runs/route-12.rst)) found the cause: signal line
+  ends 0.035 um from held via-stack pads of the trunk on the same track,
+  where the end-of-line rules want 0.048 um, since the router keeps only
+  plain spacing to an obstruction. The held clock wiring now reaches
+  beyond each shape's line ends on M3 to M7 (438c8b0).
+- The release-1.3 build ([runs/release-1.3.rst](runs/release-1.3.rst)),
+  `make signoff` from an empty build at 438c8b0, routed with 0 violations
+  (repair step 3, 3, 3, 0). Its ECO left the test-enable net of the
+  u_stage2 and u_stage3 clock gates (58 loads over 74 um, all on M2 to M5)
+  at 0.323 ns of slew at three gates, over the 0.32 ns limit, so sign-off
+  at 800 MHz failed on that one item (electrical) and release 1.3 is not
+  signed off. The ECO stage now buffers such a net on the routed database;
+  that build is running.
 - On the release-1.2 build made again, 364 clock nets feed a clock gate,
   with 2,213 um of wire below M6, and the layout check with the new rule
   fails there (645 pieces over 1.0 um on 161 of them).
