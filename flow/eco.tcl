@@ -197,8 +197,8 @@ utl::info FLW 999 "ECO: [llength $pins] pins over 300 ps, [dict size $candidates
 # Such a net gets one buffer of the driver's cell at the middle of its far
 # loads (those beyond half of the farthest load's distance from the driver),
 # which then drive only that buffer's net. The new buffer is legalised with
-# every other cell locked, the fill is laid again, and the changed nets are
-# routed globally and in detail on the routed database; every other wire
+# every other cell locked, the changed nets are routed globally and in detail
+# on the routed database, and the fill is laid again; every other wire
 # stays. Only the nets that this pass changes lose their wire.
 set slow_nets {}
 foreach pin [msu_slew_pins] {
@@ -280,6 +280,10 @@ if {[llength $slow_nets]} {
       $name [llength $far] [llength $loads] [expr {$far_distance / 2.0 / $dbu}] [$buffer getName] $x $y]
   }
 
+  # The fill goes before the buffer is placed and comes back after the
+  # detailed route, in the main flow's order (route, then fill): with the
+  # fill laid again before the route, the router's first pass of the first
+  # try left 61 violations, spread over the die.
   remove_fillers
   set statuses {}
   foreach inst [$block getInsts] {
@@ -292,15 +296,13 @@ if {[llength $slow_nets]} {
   foreach inst $new_insts {
     utl::info FLW 983 "ECO: [$inst getName] placed at [$inst getLocation]"
   }
-  filler_placement $::env(FILL_CELLS)
-  global_connect
   foreach name $changed_nets {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   global_route -end_incremental
   set drc $::env(REPORTS_DIR)/6_eco_drc.rpt
-  detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
   set violations 0
   if {[file exists $drc]} {
     set stream [open $drc]
@@ -310,6 +312,8 @@ if {[llength $slow_nets]} {
   if {$violations || ![design_is_routed]} {
     utl::error FLW 984 "ECO: $violations route violations, or unrouted nets, after the slew buffers"
   }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
   utl::info FLW 979 "ECO: [llength $new_insts] slew buffers routed with 0 violations; nets routed again: $changed_nets"
 }
 
