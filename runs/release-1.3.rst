@@ -1,0 +1,106 @@
+release-1.3: the new layout from an empty build, at both grades
+===============================================================
+
+``make signoff`` ran in a clean clone under ``/work`` with ``build/`` a new,
+empty folder. The clone was made at commit 6c16fd5 and ran synthesis to
+global route there (``make synth floorplan place cts grt``); the fix of the
+held clock wiring (438c8b0, ``flow/clock_hold.tcl``, which only the route
+stage sources) was pulled before ``make signoff`` started the route stage,
+so every stage up to the final stage ran once, from empty, on the inputs of
+438c8b0. The ECO stage ran again at 0ee140f and 6c2e8c7 (below). RTL of
+commit af04bff (the training sequencer keeps the RD cycle's indexes), clock
+classes of ea4b980 (a clock net that feeds a clock gate's clock pin is
+trunk), layout at 900 MHz (``MSU_GRADE=900``), signed off at both grades.
+
+Stages up to global route repeat route-11 (50,216 cells, -4.3 ps at global
+route in the flow's 900 MHz report, 15.7% SLVT).
+
+Route steps
+-----------
+
+At twelve threads (FLW-0930):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - release-1.3
+     - route-11
+   * - trunk
+     - 27.4 min, 17.4 GB; 704 nets, 2,373 pin windows; 252, 25, 11, 0
+       violations
+     - 31.8 min, 16.9 GB; same nets and windows
+   * - trunk mend
+     - 6.2 min, 5.8 GB; 10 nets rerouted with 0 violations, no piece below
+       M6 over 1.0 um
+     - 6.0 min, 5.7 GB; 10 nets
+   * - leaves
+     - 19.4 min, 16.7 GB; 955 nets; 3,225, 20, 0 violations
+     - 15.8 min, 16.9 GB; 3,204, 19, 0
+   * - signals
+     - 50.8 min, 26.3 GB; 16,999, 3,166, 2,411, 82, 2, 2, 0 violations
+     - 48.6 min, 23.2 GB; 17,028 ... 0
+   * - repair
+     - 22.7 min, 21.9 GB; 3, 3, 3, 0 violations; 37 trunk nets changed and
+       142 leaf nets rerouted, every clock net joined and on its layers
+     - stopped in its third pass on DRT-1231, after 214 and 210
+
+The route stage took 2 h 6 min of router steps. The signal and leaf steps
+held the clock wiring as obstructions that reach beyond each shape's line
+ends on M3 to M7 (route-12 gives the cause).
+
+Flow figures
+------------
+
+The flow's report (slow corner, 5% derates, 38 ps setup uncertainty,
+900 MHz)::
+
+    [INFO FLW-0971] 5_1_grt: slow   setup wns     -4.3 tns      -21.9  hold wns     35.0 tns        0.0 (ps)
+    [INFO FLW-0971] 6_final: slow   setup wns      1.0 tns        0.0  hold wns     20.6 tns        0.0 (ps)
+    [INFO FLW-0971] 6_final: fast   setup wns    216.3 tns        0.0  hold wns      6.4 tns        0.0 (ps)
+    [INFO FLW-0990] ECO pass 1: 12 cells to SLVT, worst setup slack 8.6 ps
+    [INFO FLW-0993] ECO hold pass 1: 4 cells to a slower flavour, worst hold slack 9.8 ps
+    [INFO FLW-0999] ECO: 9 pins over 300 ps, 1 drivers moved to a faster flavour for slew
+    [INFO FLW-0971] 6_final: slow   setup wns      8.6 tns        0.0  hold wns     33.9 tns        0.0 (ps)
+    [INFO FLW-0971] 6_final: fast   setup wns    216.3 tns        0.0  hold wns      9.8 tns        0.0 (ps)
+    [INFO FLW-0971] 6_final: cells 50216  cell area 7328.0 um2  slvt 7870 (15.7%)
+
+First sign-off at 800 MHz
+-------------------------
+
+``signoff run`` at 800 MHz on this database (``make signoff`` at 438c8b0)::
+
+    SIGNOFF FAIL brayer_msu (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    FAIL  electrical   11 of 13 items passed, 249 s
+            fail slew/func/FF: 3 pins over; worst u_stage3.u_gate.u_cell_clone_438/SE 0.323 ns (at most 0.32), u_stage3.u_gate.u_cell_clone_443/SE 0.323 ns (at most 0.32)
+            fail slew/shift/FF: 3 pins over; ...
+
+Every other check passed there (slack, routing, lvs, drc on 44 of 216
+windows, ir, power, bench, coverage, mutants 93.3% with the clear-timer
+survivor). The run at 900 MHz and the own checks were stopped, since the
+ECO below changes the database.
+
+The three pins are the farthest loads of ``net11275``, the test-enable net
+of the u_stage2 and u_stage3 clock gates: 58 loads over 74 um, driven by one
+BUFx16f, with all of its 219 um of wire on M2 to M5 (M3 96 um). The ECO's
+threshold swap moved the driver from RVT to LVT, which its own reading
+(324.5 ps before the swap) and sign-off's (323 ps after it) show does not
+help: the wire sets the slew.
+
+ECO on the routed database
+--------------------------
+
+The ECO stage (``flow/eco.tcl``) now gives such a net one buffer of its
+driver's cell at the middle of its far loads::
+
+    [INFO FLW-0980] ECO: 1 nets with pins over 300 ps after the swap: net11275
+    [INFO FLW-0982] ECO: net11275, 16 of 58 loads over 40.5 um from its driver, to eco_slew_buffer_112030 at (90.24 128.15) um
+    [INFO FLW-0983] ECO: eco_slew_buffer_112030 placed at 89856 126900
+
+In the first try (0ee140f) the fill was laid again before the detailed
+route, and the router's first pass over the routed database left 61
+violations spread over the die, and 46 at 70% of its second; it was
+stopped. The second try (6c2e8c7) takes the fill out for the route and lays
+it again after it, in the main flow's order.
+
+The second try is running at the time of this record.

@@ -45,8 +45,10 @@ acc607f only.
   u_stage2 and u_stage3 clock gates (58 loads over 74 um, all on M2 to M5)
   at 0.323 ns of slew at three gates, over the 0.32 ns limit, so sign-off
   at 800 MHz failed on that one item (electrical) and release 1.3 is not
-  signed off. The ECO stage now buffers such a net on the routed database;
-  that build is running.
+  signed off. The ECO stage now buffers such a net on the routed database
+  (0ee140f; 6c2e8c7 routes it before the fill is laid again, since with
+  the fill first the router's first pass left 61 violations). That ECO
+  and the sign-off of its database are running.
 - On the release-1.2 build made again, 364 clock nets feed a clock gate,
   with 2,213 um of wire below M6, and the layout check with the new rule
   fails there (645 pieces over 1.0 um on 161 of them).
