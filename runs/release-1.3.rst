@@ -103,4 +103,38 @@ violations spread over the die, and 46 at 70% of its second; it was
 stopped. The second try (6c2e8c7) takes the fill out for the route and lays
 it again after it, in the main flow's order.
 
-The second try is running at the time of this record.
+The second try's router left 61 violations after its first pass and 0
+after its second (24.5 min of routing at eight threads, 22.2 GB), so the
+fill was not their cause; which wires the first pass flagged is not known,
+since the step writes findings from the second pass on::
+
+    [INFO DRT-0199]   Number of violations = 61.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-0979] ECO: 1 slew buffers routed with 0 violations; nets routed again: net11275 eco_slew_net_112029
+    [INFO FLW-0971] 6_final: slow   setup wns      8.6 tns        0.0  hold wns     33.9 tns        0.0 (ps)
+    [INFO FLW-0971] 6_final: fast   setup wns    216.3 tns        0.0  hold wns      9.8 tns        0.0 (ps)
+    [INFO FLW-0971] 6_final: cells 50217  cell area 7328.3 um2  slvt 7870 (15.7%)
+
+Own layout checks on the ECO's database
+---------------------------------------
+
+``make layout-checks`` (run beside ``make signoff``, which runs it again)::
+
+    ok    SLVT cells 7870 of 50217 (15.7%), at most 25%
+    ok    no signal or clock wire on a reserved M6/M7 track (0 shapes: [])
+    ok    955 leaf clock nets found
+    ok    704 trunk clock nets, 6105.1 um on M6/M7
+    ok    leaf clock wire only on M1 to M5 (0 shapes above: [])
+    ok    trunk clock wire on M6 and M7, lower layers only in jogs up to 1.0 um (620.9 um in jogs; 0 longer: [])
+    ok    one site of padding held on both sides (0 without: [])
+    ok    core_clk skew 52.2 ps, under 80 ps
+    check_layout: 10 passed, 0 failed
+
+``make layout-check-cases``: each spoiled copy fails its item, the new
+case among them (a clock net that feeds a clock gate, given one 10 um M4
+segment)::
+
+    ok    trunk_on_m4:       offender clknet_0_core_clk M4 10.02 um
+    ok    gate_feed_on_m4:       offender clknet_0_ring_clk M4 10.02 um
+
+Sign-off of the ECO's database (``make signoff`` and ``signoff run --release`` at both grades) was running at the time of this record.

@@ -41,14 +41,19 @@ acc607f only.
   beyond each shape's line ends on M3 to M7 (438c8b0).
 - The release-1.3 build ([runs/release-1.3.rst](runs/release-1.3.rst)),
   `make signoff` from an empty build at 438c8b0, routed with 0 violations
-  (repair step 3, 3, 3, 0). Its ECO left the test-enable net of the
+  (repair step 3, 3, 3, 0). Its first ECO left the test-enable net of the
   u_stage2 and u_stage3 clock gates (58 loads over 74 um, all on M2 to M5)
-  at 0.323 ns of slew at three gates, over the 0.32 ns limit, so sign-off
-  at 800 MHz failed on that one item (electrical) and release 1.3 is not
-  signed off. The ECO stage now buffers such a net on the routed database
-  (0ee140f; 6c2e8c7 routes it before the fill is laid again, since with
-  the fill first the router's first pass left 61 violations). That ECO
-  and the sign-off of its database are running.
+  at 0.323 ns of slew at three gates, over the 0.32 ns limit, so its first
+  sign-off at 800 MHz failed on that one item (electrical). The ECO stage
+  now gives such a net a buffer at its far loads and routes the changed
+  nets on the routed database (6c2e8c7: router 61, then 0 violations).
+- On that ECO's database: the layout check passes 10 of 10 with the new
+  clock rule (704 trunk nets, 0 trunk pieces below M6 over 1.0 um, 620.9 um
+  in shorter jogs; 0 leaf shapes above M5; skew 52.2 ps), and its spoiled
+  cases fail as they must, gate_feed_on_m4 included. Sign-off's
+  electrical and slack items pass at both grades in the runs so far; the
+  sign-off runs (`make signoff` and `--release` at both grades) were still
+  running at this commit, so release 1.3 is not yet signed off.
 - On the release-1.2 build made again, 364 clock nets feed a clock gate,
   with 2,213 um of wire below M6, and the layout check with the new rule
   fails there (645 pieces over 1.0 um on 161 of them).
