@@ -123,7 +123,8 @@ lost label on views written from its final database before the ECO. On those
 views (``make handoff MSU_RUN_NAME=route-3-before-eco``) all 12 items pass,
 and the read-back gives setup +40.3 ps and hold +32.4 ps at SS and -3.6 ps at
 FF, as sign-off's slack check does on that database. Each read-back reports
-drivers without parasitics in the SPEF (227 on the release-1.2 views). The
+drivers without parasitics in the SPEF (240 on the release-1.3 views, not
+sorted again; 227 on the release-1.2 views). The
 check prints this count and does not judge it. On the release-1.2 views
 (``report_parasitic_annotation -report_unannotated`` in OpenSTA on the
 netlist and the slow SPEF) they are the outputs of the 135 dummy loads that
@@ -135,13 +136,13 @@ load tag and the PC field of an in-flight entry, so the prediction fields
 that result assembly writes there are never read. Neither group has a wire
 to annotate.
 
-The views handed over now come from the release build, release-1.2: the
-database of ``make signoff`` from an empty build in a clean clone (commit
-acc607f), which signed off at both grades (``SIGNOFF PASS``, with
-``--release`` too). ``make handoff MSU_RUN_NAME=release-1.2`` wrote them,
+The views handed over now come from the release build, release-1.3: the
+database of ``make signoff`` from an empty build in a clean clone (ECO of
+commit 6c2e8c7), which signed off at both grades (``SIGNOFF PASS``, with
+``--release`` too). ``make handoff MSU_RUN_NAME=release-1.3`` wrote them,
 with the func SDC of the 900 MHz grade. ``make handoff-check`` passes all 12
-items on them, and the read-back gives setup +6.6 ps and hold +31.8 ps at SS
-and hold +8.2 ps at FF at 900 MHz, as sign-off does. The manifest leaves ``runs/signoff.csv`` out of its test
+items on them, and the read-back gives setup +16.9 ps and hold +33.8 ps at
+SS and hold +9.8 ps at FF at 900 MHz (sign-off: +16.9, +33.8 and +9.3 ps). The manifest leaves ``runs/signoff.csv`` out of its test
 for uncommitted changes, because the sign-off run of ``make signoff`` writes
 that file before the views are made.
 
@@ -578,26 +579,24 @@ pins.
    * - block grid, M9 pins to the worst cell or macro pin
      - 8
      - 800 MHz
-     - 7.57 (1.08%)
-     - 6.54 (0.93%)
+     - 6.79 (0.97%)
+     - 6.78 (0.97%)
    * - block grid, M9 pins to the worst cell or macro pin
      - 8
      - 900 MHz
-     - 8.51 (1.22%)
-     - 7.34 (1.05%)
+     - 7.64 (1.09%)
+     - 7.62 (1.09%)
    * - total per rail
      - 21
      -
      -
      -
 
-The drops are those of release-1.2, each at a macro clock buffer (VDD at
-``clkbuf_macro_0`` on the north edge, VSS at ``clkbuf_macro_3`` in the
-north-east). At 900 MHz the VDD drop of the block grid is 0.51 mV over its
-8 mV share, so the chip grid must then hold its own drop to 12.4 mV for the
-rail to stay within 3%. The power of the block at the typical corner is
-68.5 mW at 800 MHz (47.7 mW in the macros, 7.8 mW in the clock network) and
-74.8 mW at 900 MHz (52.0 mW and 8.7 mW), from the release-1.2 sign-off.
+The drops are those of release-1.3's ``signoff run --release`` at each
+grade; both are within the block's 8 mV share. The power of the block at
+the typical corner is 68.2 mW at 800 MHz (47.7 mW in the macros, 7.6 mW in
+the clock network) and 74.5 mW at 900 MHz (51.9 mW and 8.4 mW), from the
+same runs.
 Sign-off takes its activity from the ``workload`` run of the testbench at
 the grade's period (``power.workload`` in ``signoff/grade_800.toml`` and
 ``signoff/grade_900.toml``). In that run rename offers a group
@@ -611,20 +610,18 @@ Known limits and open items
 ===========================
 
 ``signoff`` passes on the release database at both grades (``SIGNOFF
-PASS``, release-1.2), and every own check passes, so the block is signed off
-at 800 MHz and at 900 MHz. ``signoff/pending`` lists nothing. The items
-below remain as limits.
+PASS``, ``--release`` at both grades, release-1.3), so the block is signed
+off at 800 MHz and at 900 MHz; the own checks of that build and what ran of
+them are in the run record (``runs/release-1.3.rst``). ``signoff/pending``
+lists nothing. The items below remain as limits.
 
 - The clock trunk runs on M6 and M7 and the leaves on M2 to M5 (0 leaf
-  shapes above M5, 0 trunk pieces below M6 over 1 um, release-1.2). No wire
-  of the block lies on a reserved track, and the skew target holds (55.7 ps
-  by the project's check, 54.8 ps by sign-off).
-- Setup at 900 MHz has +6.6 ps, on the ``rob_head`` input (see Clocks and
-  port budgets). Hold at the fast corner has +8.2 ps (``u_dispatch`` to
-  ``u_stage1``), and +10.9 ps on the inputs. Flat timing at the level of the
-  core may read a few picoseconds less.
-- At 900 MHz the block grid's VDD drop (8.51 mV) is over the 8 mV share of
-  the block (see Power).
+  shapes above M5, 0 trunk pieces below M6 over 1 um, release-1.3), the
+  nets that feed clock gates counted as trunk. No wire of the block lies on
+  a reserved track, and the skew target holds (52.2 ps by the project's
+  check, 54.9 ps by sign-off).
+- Setup at 900 MHz has +16.9 ps at SS and hold +9.3 ps at FF (release-1.3).
+  Flat timing at the level of the core may read a few picoseconds less.
 - Timing through the macros, power and IR drop rest on typical-only macro
   views and are estimates.
 - The sign-off DRC deck ran on 44 of the die's 216 windows, and the open

@@ -137,4 +137,79 @@ segment)::
     ok    trunk_on_m4:       offender clknet_0_core_clk M4 10.02 um
     ok    gate_feed_on_m4:       offender clknet_0_ring_clk M4 10.02 um
 
-Sign-off of the ECO's database (``make signoff`` and ``signoff run --release`` at both grades) was running at the time of this record.
+Sign-off
+--------
+
+``make signoff`` at 6c2e8c7 reran only the ECO stage (every other stage key
+up to date) and then ran ``signoff run --record`` at both grades with
+``SIGNOFF_CORES=5``. Once the ECO stage had written its database,
+``signoff run --release`` ran beside it at each grade, each with its own
+``--out`` (``build/signoff/release-800`` and ``release-900``, ``-j 5``)::
+
+    SIGNOFF PASS brayer_msu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS brayer_msu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS brayer_msu-900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The first line is ``make signoff``'s run at 800 MHz, the other two the
+``--release`` runs. Figures of the ``--release`` runs (``report.json``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 800 MHz (``brayer_msu``)
+     - 900 MHz (``brayer_msu-900``)
+   * - setup at SS, extracted
+     - +155.9 ps
+     - +16.9 ps
+   * - hold at SS, at FF
+     - +33.8 ps, +9.3 ps
+     - +33.8 ps, +9.3 ps
+   * - worst signal slew (func)
+     - 267 ps at SS, 266 ps at FF (limit 320), at a clock gate's SE pin
+     - same
+   * - clock skew, clock slew
+     - 54.9 ps, 31.2 ps
+     - same
+   * - static IR drop, VDD and VSS, estimate
+     - 6.79 mV (0.97%), 6.78 mV
+     - 7.64 mV (1.09%), 7.62 mV
+   * - power on the workload at TT, estimate
+     - 68.2 mW (47.7 mW macros, 7.6 mW clock)
+     - 74.5 mW (51.9 mW macros, 8.4 mW clock)
+   * - cells, area
+     - 44,720 synthesized, 50,405 placed; cell area 7,336.5 um2
+     - same
+   * - coverage, mutants
+     - 100% lines and branches; mutants 93.3% by the design's own bench,
+       survivors the clear timer's count stop and the store-word compare
+       (as in release 1.2)
+     - same RTL and benches
+
+The 900 MHz margin moved from +6.6 ps (release 1.2) to +16.9 ps, and the
+block grid's VDD drop at 900 MHz from 8.51 mV to 7.64 mV, within the 8 mV
+share of the design plan.
+
+Own checks
+----------
+
+``make signoff`` runs the own checks after both of its sign-off runs. To
+fit the session, the same targets ran beside its 900 MHz run, on the same
+database, as separate ``make`` calls (the hand-off views with
+``MSU_RUN_NAME=release-1.3`` into ``build/handoff-1.3``); each exited 0:
+
+- ``checks/check_floorplan.py``: 70 of 70; ``make floorplan-check-cases``:
+  a turned macro and a moved outline fail as they must.
+- ``make layout-checks``: 10 of 10 (above); ``make layout-check-cases``:
+  every spoiled copy fails its item.
+- ``make open-pin-cases`` 2 of 2; ``make repair-guard-cases`` 4 of 4 on this
+  build's ``5_2_route.odb`` (704 trunk and 955 leaf nets; a 1.2 um piece on
+  M4 and a leaf wire on M6 stop the repair step with FLW-0929).
+- ``make scan-shift``: 9 of 9 chains (892, 892, 892, 892, 893, 893, 892, 887
+  and 207 flops). ``make xprop``: 9 of 9.
+- ``make handoff`` and ``make handoff-check``: 12 of 12; the read-back gives
+  setup +16.9 ps and hold +33.8 ps at SS and hold +9.8 ps at FF at 900 MHz.
+  ``make handoff-check-cases``: the three spoiled views fail.
+
+``make port-slacks`` on these views and the 900 MHz run of ``make signoff``
+were still running when this record was written.

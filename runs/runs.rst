@@ -425,16 +425,16 @@ rest on the typical-only SRAM and register-file views are estimates.
      - 0 router violations
      - as route-11
      - `route-12 <route-12.rst>`_
-   * - release-1.3 (release build, in progress)
+   * - release-1.3 (release build)
      - af04bff (flow 438c8b0 from empty; ECO 6c2e8c7)
      - ``make signoff`` from an empty build; route stage 0 violations
-       (repair 3, 3, 3, 0); first sign-off at 800 MHz failed on slew only
-       (0.323 ns at three clock-gate test-enable pins); ECO with a slew
-       buffer running
-     - +8.6 after the first ECO (900 MHz, flow's report)
+       (repair 3, 3, 3, 0); the ECO's slew buffer routed clean; SIGNOFF
+       PASS at 800 MHz, ``--release`` PASS at 800 and 900 MHz; own checks
+       pass (0 trunk pieces over 1.0 um, skew 52.2 ps)
+     - +16.9 (900 MHz), +155.9 (800 MHz)
      - 0
-     - +9.8 (FF), flow's report
+     - +9.3 (FF)
      - 0 at global route
-     - 0 router violations; routing, lvs and drc pass at 800 MHz
-     - 7,328 cell area, 50,216 cells, 15.7% SLVT
+     - 0 router violations; routing, drc and lvs pass
+     - 7,336.5 cell area (sign-off), 50,405 cells, 15.7% SLVT
      - `release-1.3 <release-1.3.rst>`_

@@ -10,54 +10,67 @@ is one flat level, `brayer_msu`, in the ASAP7 kit at 800 MHz with a 900 MHz spee
 macros: eight `fakeram7_256x32` (store-set ID table and slice predictor, four
 copies each) and four `fakeregfile_32x46` (in-flight load table).
 
-<img src="runs/release-1.2.png" width="240" alt="brayer_msu routed, release 1.2">
+<img src="runs/release-1.3.png" width="240" alt="brayer_msu routed, release 1.3">
 
-*The routed block of release 1.2, drawn for reading: macros in grey, M6 and
-M7 wiring in blue, the clock trunk in red. SRAM pairs stand along the north
-and south edges, the in-flight load table in the north-east.*
+*The routed block of release 1.3 (its database before the ECO's one slew
+buffer), drawn for reading: macros in grey, M6 and M7 wiring in blue, the
+clock trunk in red. SRAM pairs stand along the north and south edges, the
+in-flight load table in the north-east.*
 
 ## Status
 
-**Release 1.3 in progress: not signed off at the current commit.** Two
-faults are mended since release 1.2, and its sign-off below holds for commit
-acc607f only.
+**Release 1.3: signed off at 800 MHz and at 900 MHz on one layout**
+(sign-off runs; the own checks are listed below with what ran). It mends
+two faults of release 1.2 and has a new layout, built from an empty
+`build/` ([runs/release-1.3.rst](runs/release-1.3.rst)).
 
 - RTL (af04bff): a seed change at the RD edge of a training update made
   WR pick entries with the new seed in words read with the old one, so a
   trained pair could look new, take a set ID and run a second pass. The
-  sequencer now keeps the RD cycle's indexes for WR.
-- Flow and layout check (ea4b980): a clock net that feeds a clock gate's
-  clock pin is trunk and is routed on M6 and M7. Release 1.2 routed these
-  nets, the nets above the clock gates that moved up past their leaf buffers,
-  as leaves on M2 to M5, and its layout check classed them as leaves too, so
-  its clock-layer figure below does not hold for them.
-- The first layout of this RTL and flow, route-11
-  ([runs/route-11.rst](runs/route-11.rst)), stopped in the route stage's
-  repair step with 210 end-of-line findings on M4 and M5. route-12
-  ([runs/route-12.rst](runs/route-12.rst)) found the cause: signal line
-  ends 0.035 um from held via-stack pads of the trunk on the same track,
-  where the end-of-line rules want 0.048 um, since the router keeps only
-  plain spacing to an obstruction. The held clock wiring now reaches
-  beyond each shape's line ends on M3 to M7 (438c8b0).
-- The release-1.3 build ([runs/release-1.3.rst](runs/release-1.3.rst)),
-  `make signoff` from an empty build at 438c8b0, routed with 0 violations
-  (repair step 3, 3, 3, 0). Its first ECO left the test-enable net of the
-  u_stage2 and u_stage3 clock gates (58 loads over 74 um, all on M2 to M5)
-  at 0.323 ns of slew at three gates, over the 0.32 ns limit, so its first
-  sign-off at 800 MHz failed on that one item (electrical). The ECO stage
-  now gives such a net a buffer at its far loads and routes the changed
-  nets on the routed database (6c2e8c7: router 61, then 0 violations).
-- On that ECO's database: the layout check passes 10 of 10 with the new
-  clock rule (704 trunk nets, 0 trunk pieces below M6 over 1.0 um, 620.9 um
-  in shorter jogs; 0 leaf shapes above M5; skew 52.2 ps), and its spoiled
-  cases fail as they must, gate_feed_on_m4 included. Sign-off's
-  electrical and slack items pass at both grades in the runs so far; the
-  sign-off runs (`make signoff` and `--release` at both grades) were still
-  running at this commit, so release 1.3 is not yet signed off.
-- On the release-1.2 build made again, 364 clock nets feed a clock gate,
-  with 2,213 um of wire below M6, and the layout check with the new rule
-  fails there (645 pieces over 1.0 um on 161 of them).
-- The figures below are release 1.2's.
+  sequencer keeps the RD cycle's indexes for WR. `tb/msu_seed_rd_tb.sv`
+  (an extra bench of `signoff`) fails on the old sequencer and passes.
+- Clock classes (ea4b980): a clock net that feeds a clock gate's clock pin
+  is trunk, routed on M6 and M7, and the layout check holds it there.
+  Release 1.2 routed and checked these nets as leaves; on its build 364
+  nets change class, with 2,213 um of wire below M6
+  ([runs/route-11.rst](runs/route-11.rst)).
+- Route (438c8b0): the signal and leaf steps hold the clock wiring as
+  obstructions that reach beyond each shape's line ends on M3 to M7, so
+  that signals keep the end-of-line distance to the trunk's via stacks
+  (route-11 stopped with 210 such findings; [runs/route-12.rst](runs/route-12.rst)).
+- ECO (0ee140f, 6c2e8c7): a net whose loads stay over 300 ps of slew after
+  its driver's flavour swap gets a buffer at its far loads, routed on the
+  routed database. The first sign-off of this layout had failed on 0.323 ns
+  at three clock gates' test-enable pins.
+- The release build: `make signoff` in a clean clone with an empty
+  `build/`, made at 6c16fd5; 438c8b0 was pulled before the route stage
+  (stages before it do not read the changed file) and the ECO stage ran
+  again at 6c2e8c7. `signoff` gives **SIGNOFF PASS** at 800 MHz in `make
+  signoff`, and `signoff run --release` gives SIGNOFF PASS at both grades
+  (29 checks each). Setup at SS is +155.9 ps at 800 MHz and +16.9 ps at
+  900 MHz, hold +9.3 ps at FF.
+- Own checks on this build: layout 10 of 10 (704 trunk nets, 0 trunk
+  pieces below M6 over 1.0 um, 0 leaf shapes above M5, skew 52.2 ps) and
+  its spoiled cases, gate_feed_on_m4 included; floorplan 70 of 70; scan
+  shift 9 of 9 chains; four-state reset 9 of 9; hand-off views 12 of 12;
+  the open-pin and repair-guard cases; and each check's spoiled cases fail
+  as they must. These ran as separate `make` targets on the same database
+  beside `make signoff`'s 900 MHz sign-off run, to fit the session.
+  [signoff/pending](signoff/pending) lists nothing.
+- The hand-off views (`make handoff MSU_RUN_NAME=release-1.3`) come from
+  this build; the integration notes ([doc/integration.rst](doc/integration.rst))
+  give its sign-off figures, drops and power; their port-slack table,
+  insertion delays and scan chain lengths are still release-1.2's.
+- Known limits: setup at 900 MHz has 16.9 ps of margin; the clear timer's
+  count-stop mutant survives sign-off's draw and is caught by the timer's
+  unit bench (`make timer-mutant-case`); the route stage takes about 2 h 10
+  min of router steps here (27 min trunk, 51 min signals), against 57 min
+  in release 1.2; the ECO's router pass over the whole routed database
+  takes about 25 min, and its first pass flagged 61 findings whose wires
+  are not known.
+- Not run or not judged: the sign-off DRC deck ran on 44 of the die's 216
+  windows; timing through the macros, power and IR drop rest on
+  typical-only macro views and are estimates.
 
 **Release 1.2: signed off at 800 MHz and at 900 MHz on one layout.** The
 900 MHz speed grade has the same function, cycle behaviour, macros, outline
@@ -113,38 +126,38 @@ interface, Speed grades).
   timing through the macros, power and IR drop rest on typical-only macro
   views and are estimates.
 
-| target (from the specification) | release-1.1 | release-1.2 at 800 MHz | release-1.2 at 900 MHz |
-|---|---|---|---|
-| commit and run of the figures | 7da6cb3, release-1.1 (route-9) | acc607f (RTL f7f2597), release-1.2 | same build, release-1.2 |
-| `signoff run` verdict | SIGNOFF PASS, --release PASS | SIGNOFF PASS, --release PASS | SIGNOFF PASS, --release PASS |
-| core_clk period | 1.25 ns | 1.25 ns | 1.111 ns |
-| setup at SS, 0.63 V, 100 C, 5% OCV, extracted | +33.8 ps | +145.7 ps | +6.6 ps |
-| hold at SS and at FF | +26.6 ps, +8.2 ps | +31.8 ps, +8.2 ps | +31.8 ps, +8.2 ps |
-| worst signal slew, at most 320 ps | 264 ps at SS, 256 ps at FF | 261 ps at SS, 262 ps at FF | same |
+| target (from the specification) | release-1.2 (800 / 900 MHz) | release-1.3 at 800 MHz | release-1.3 at 900 MHz |
+| --- | --- | --- | --- |
+| commit and run of the figures | acc607f (RTL f7f2597), release-1.2 | 6c2e8c7 (RTL af04bff), release-1.3 | same build, release-1.3 |
+| `signoff run` verdict | SIGNOFF PASS, --release PASS at both | SIGNOFF PASS, --release PASS | --release PASS; `make signoff`'s run still running at this commit |
+| core_clk period | 1.25 / 1.111 ns | 1.25 ns | 1.111 ns |
+| setup at SS, 0.63 V, 100 C, 5% OCV, extracted | +145.7 / +6.6 ps | +155.9 ps | +16.9 ps |
+| hold at SS and at FF | +31.8 ps, +8.2 ps | +33.8 ps, +9.3 ps | +33.8 ps, +9.3 ps |
+| worst signal slew, at most 320 ps | 261 ps at SS, 262 ps at FF | 267 ps at SS, 266 ps at FF | same |
 | latency west input register to east output register, at most 6 cycles | 5 cycles, asserted on every group (bench) | 5 cycles, asserted on every group (bench) | same RTL and cycles |
-| one group a cycle, less two input cycles per training update | input slack 0 on the bench workload | input slack 0 on the bench workload | same RTL and cycles |
-| about 48,000 cells, 64 to 128 last-store entries | 48,707 synthesized at `LFST_ENTRIES` 112; 52,867 placed | 44,643 synthesized at 112; 50,219 placed | same |
-| outline 1.5 times as tall as wide at 48% | core 116.802 x 175.230 um at 48.0%; die 21,103 um2 | same | same |
-| skew within core_clk under 80 ps (own check) | 46.3 ps (sign-off's clock skew 53.1 ps) | 55.7 ps (sign-off's 54.8 ps) | same |
-| clock slew at the registers, at most 60 ps | 34.4 ps at TT | 34.1 ps at TT | same |
-| SLVT at most 25% of cells | 10.4% | 16.8% | same |
-| static IR drop under 3% per rail, estimate | 0.94% VDD, 1.01% VSS | 1.08% VDD, 0.93% VSS | 1.22% VDD, 1.05% VSS |
+| one group a cycle, less two input cycles per training update | input slack 0 on the bench workload | input slack 0 on the bench workload | same |
+| about 48,000 cells, 64 to 128 last-store entries | 44,643 synthesized at 112; 50,219 placed | 44,720 synthesized at 112; 50,405 placed | same |
+| outline 1.5 times as tall as wide at 48% | core 116.802 x 175.230 um at 48.0% | same | same |
+| skew within core_clk under 80 ps (own check) | 55.7 ps (sign-off 54.8 ps) | 52.2 ps (sign-off 54.9 ps) | same |
+| clock slew at the registers, at most 60 ps | 34.1 ps at TT | 31.2 ps at TT | same |
+| SLVT at most 25% of cells | 16.8% | 15.7% | same |
+| static IR drop under 3% per rail, estimate | 1.08% / 1.22% VDD | 0.97% VDD, 0.97% VSS | 1.09% VDD, 1.09% VSS |
 | no block wire on reserved tracks | none | none | same |
-| clock trunk on M6 and M7, leaves on M2 to M5 (own check) | 0 leaf shapes, 0 trunk pieces: pass | 0 leaf shapes, 0 trunk pieces: pass | same |
+| clock trunk on M6 and M7, leaves on M2 to M5 (own check) | pass by the old class rule, which took 364 nets above the clock gates for leaves | 0 leaf shapes, 0 trunk pieces over 1.0 um, with nets above clock gates as trunk: pass | same |
 | placement padding through routing | held | held | same |
-| a buffer at every switching port | every port | every port | same |
 | DRC and LVS | router 0; drc (44 of 216 windows, stock rules aside) and lvs pass | same | same |
-| testbench coverage and mutants | 100% lines and branches; mutants 96.7%, one survivor (clear timer), which the timer's unit bench catches | 100%; mutants 96.7% (93.3% by the released bench alone), the same survivor; the store-join bench catches a store-word mutant that the released bench misses | same |
+| testbench coverage and mutants | 100%; mutants 93.3% by the released bench, survivors clear timer and a store-word compare | 100%; mutants 93.3%, the same two survivors; the seed-change bench fails on the old sequencer | same |
 | bench on gates, equivalence, crossings, netlist structure | pass | pass | pass |
 | scan shift through every chain, four-state reset check | 9 of 9 chains; pass | 9 of 9 chains; pass | same |
-| hand-off views read back | 12 of 12 items | 12 of 12 items (900 MHz SDC) | same views |
-| power on the workload at TT, estimate | 68.7 mW | 68.5 mW | 74.8 mW |
-| `make signoff` time from an empty build | 1 h 39 min (route stage 45 min) | 2 h 32 min: 22 min to the tree, then 2 h 10 min after the restart (route stage 57 min, both sign-off runs and the own checks included) | same run |
+| hand-off views read back | 12 of 12 items (900 MHz SDC) | 12 of 12 items (900 MHz SDC) | same views |
+| power on the workload at TT, estimate | 68.5 / 74.8 mW | 68.2 mW | 74.5 mW |
+| `make signoff` time from an empty build | 2 h 32 min | synthesis to global route 1 h 16 min (beside route-12), route stage 2 h 7 min, final stage and ECO 17 min; the ECO stage and sign-off ran again after the slew fix | same run |
 
 Figures that rest on the typical-only SRAM and register-file views, timing
 through the macros, power and IR drop among them, are estimates. Every run is
 recorded in [runs/runs.rst](runs/runs.rst), and `runs/signoff.csv` holds the
-figures of the release-1.2 sign-off at both grades. A rehearsal of
+figures of the release-1.3 sign-off at both grades (`make signoff`'s
+`--record`). A rehearsal of
 `.ci/run` at commit aaf6dab in a fresh clone with an empty HOME passed in
 15 minutes.
 
