@@ -388,7 +388,7 @@ The output registers sit within a few micrometres of the east edge, because
 the east output has the tightest budget. Every port meets its budget in mode
 func at both grades. ``make port-slacks`` reads the worst input and output
 paths in OpenSTA on the hand-off netlist, SPEF and func SDC, with the
-constraints read at each grade (release-1.2 views):
+constraints read at each grade (release-1.3 views):
 
 .. list-table::
    :header-rows: 1
@@ -399,25 +399,25 @@ constraints read at each grade (release-1.2 views):
      - 900 MHz (ps)
      - worst port and register
    * - input, setup at SS
-     - +145.6
-     - +6.6
-     - ``rob_head[0]`` to ``u_last_store_table.live[9]``
+     - +156.0
+     - +17.0
+     - ``rob_head[4]`` to ``u_last_store_table.live[51]``
    * - output, setup at SS
-     - +349.6
-     - +210.6
-     - ``u_store_set_table.ssid_low_q[63]`` to ``scan_out[2]``
+     - +346.3
+     - +207.3
+     - ``u_result.steer_uop[229]`` to ``steer_uop[229]``
    * - input, hold at FF
-     - +10.9
-     - +10.9
-     - ``rpt_valid[0]`` to ``u_training.u_report_capture.violation[0]``
+     - +9.3
+     - +9.3
+     - ``rpt_valid[7]`` to ``u_training.u_report_capture.violation[7]``
    * - output, hold at FF
-     - +38.8
-     - +38.8
-     - ``u_result.steer_uop[602]`` to ``steer_uop[602]``
+     - +42.3
+     - +42.3
+     - ``u_result.steer_uop[498]`` to ``steer_uop[498]``
 
 The worst setup path of the block at 900 MHz is the ``rob_head`` input into
 the last-store table's live bits, which compare each entry's tag with the
-next ROB head. Its margin of 6.6 ps rests on the 500 ps input budget of the
+next ROB head. Its margin of 17.0 ps rests on the 500 ps input budget of the
 west edge, so ``rob_head`` must arrive within that budget at 900 MHz too.
 
 Resets and obligations of the environment

@@ -210,6 +210,19 @@ database, as separate ``make`` calls (the hand-off views with
 - ``make handoff`` and ``make handoff-check``: 12 of 12; the read-back gives
   setup +16.9 ps and hold +33.8 ps at SS and hold +9.8 ps at FF at 900 MHz.
   ``make handoff-check-cases``: the three spoiled views fail.
+- ``make port-slacks`` on those views::
 
-``make port-slacks`` on these views and the 900 MHz run of ``make signoff``
-were still running when this record was written.
+    port_slack 800 slow input 156.0 rob_head[4] u_last_store_table.live[51]$_SDFF_PP0_/D
+    port_slack 800 slow output 346.3 u_result.steer_uop[229]$_DFF_P_/QN steer_uop[229]
+    port_slack 900 slow input 17.0 rob_head[4] u_last_store_table.live[51]$_SDFF_PP0_/D
+    port_slack 900 slow output 207.3 u_result.steer_uop[229]$_DFF_P_/QN steer_uop[229]
+    port_slack 900 fast input 9.3 rpt_valid[7] u_training.u_report_capture.violation[7]$_SDFF_PN0_/D
+    port_slack 900 fast output 42.3 u_result.steer_uop[498]$_DFF_P_/QN steer_uop[498]
+
+``make signoff``'s run at 900 MHz, after the ones above::
+
+    SIGNOFF PASS brayer_msu-900: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its ``--record`` wrote ``runs/signoff.csv`` at both grades. ``make signoff``
+then runs the own checks again; that phase had not ended when this record
+was written.

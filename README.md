@@ -45,9 +45,9 @@ two faults of release 1.2 and has a new layout, built from an empty
 - The release build: `make signoff` in a clean clone with an empty
   `build/`, made at 6c16fd5; 438c8b0 was pulled before the route stage
   (stages before it do not read the changed file) and the ECO stage ran
-  again at 6c2e8c7. `signoff` gives **SIGNOFF PASS** at 800 MHz in `make
-  signoff`, and `signoff run --release` gives SIGNOFF PASS at both grades
-  (29 checks each). Setup at SS is +155.9 ps at 800 MHz and +16.9 ps at
+  again at 6c2e8c7. `signoff` gives **SIGNOFF PASS** at both grades in
+  `make signoff` (28 checks each), and `signoff run --release` gives
+  SIGNOFF PASS at both too (29 checks each). Setup at SS is +155.9 ps at 800 MHz and +16.9 ps at
   900 MHz, hold +9.3 ps at FF.
 - Own checks on this build: layout 10 of 10 (704 trunk nets, 0 trunk
   pieces below M6 over 1.0 um, 0 leaf shapes above M5, skew 52.2 ps) and
@@ -55,12 +55,15 @@ two faults of release 1.2 and has a new layout, built from an empty
   shift 9 of 9 chains; four-state reset 9 of 9; hand-off views 12 of 12;
   the open-pin and repair-guard cases; and each check's spoiled cases fail
   as they must. These ran as separate `make` targets on the same database
-  beside `make signoff`'s 900 MHz sign-off run, to fit the session.
+  beside `make signoff`'s 900 MHz sign-off run, to fit the session;
+  `make signoff` then runs them again after its two sign-off runs.
   [signoff/pending](signoff/pending) lists nothing.
 - The hand-off views (`make handoff MSU_RUN_NAME=release-1.3`) come from
   this build; the integration notes ([doc/integration.rst](doc/integration.rst))
-  give its sign-off figures, drops and power; their port-slack table,
-  insertion delays and scan chain lengths are still release-1.2's.
+  give its sign-off figures, drops, power and port slacks (`make
+  port-slacks` on those views: +17.0 ps on `rob_head[4]` at 900 MHz, +9.3 ps
+  of input hold at FF); their insertion delays and scan chain lengths are
+  still release-1.2's.
 - Known limits: setup at 900 MHz has 16.9 ps of margin; the clear timer's
   count-stop mutant survives sign-off's draw and is caught by the timer's
   unit bench (`make timer-mutant-case`); the route stage takes about 2 h 10
@@ -129,7 +132,7 @@ interface, Speed grades).
 | target (from the specification) | release-1.2 (800 / 900 MHz) | release-1.3 at 800 MHz | release-1.3 at 900 MHz |
 | --- | --- | --- | --- |
 | commit and run of the figures | acc607f (RTL f7f2597), release-1.2 | 6c2e8c7 (RTL af04bff), release-1.3 | same build, release-1.3 |
-| `signoff run` verdict | SIGNOFF PASS, --release PASS at both | SIGNOFF PASS, --release PASS | --release PASS; `make signoff`'s run still running at this commit |
+| `signoff run` verdict | SIGNOFF PASS, --release PASS at both | SIGNOFF PASS, --release PASS | SIGNOFF PASS, --release PASS |
 | core_clk period | 1.25 / 1.111 ns | 1.25 ns | 1.111 ns |
 | setup at SS, 0.63 V, 100 C, 5% OCV, extracted | +145.7 / +6.6 ps | +155.9 ps | +16.9 ps |
 | hold at SS and at FF | +31.8 ps, +8.2 ps | +33.8 ps, +9.3 ps | +33.8 ps, +9.3 ps |
