@@ -500,7 +500,7 @@ Scan is full. Every flop is the scan flop ``SDFH`` (x1 to x4), whose only
 output is QN, so every stage inverts. A chain of odd length has an inverter
 ahead of ``scan_out``, so each chain passes its input unchanged after its
 length in shift cycles. The macros are not in the chains. The lengths below
-are those of release-1.2, where ``make scan-shift`` passed all nine chains.
+are those of release-1.3, where ``make scan-shift`` passed all nine chains.
 
 .. list-table::
    :header-rows: 1
@@ -513,18 +513,18 @@ are those of release-1.2, where ``make scan-shift`` passed all nine chains.
      - ports
    * - 0 to 3, and 6
      - core_clk
-     - 888 each
+     - 892 each
      - no
      - ``scan_in[k]``, ``scan_out[k]``
    * - 4 and 5
      - core_clk
-     - 889 each
+     - 893 each
      - yes
      - ``scan_in[k]``, ``scan_out[k]``
    * - 7
      - core_clk
-     - 884
-     - no
+     - 887
+     - yes
      - ``scan_in[k]``, ``scan_out[k]``
    * - 8
      - ring_clk
@@ -538,7 +538,7 @@ are those of release-1.2, where ``make scan-shift`` passed all nine chains.
   clocks therefore run during shift.
 - In shift mode ``scan_en`` is held at 1 and both clocks run at 100 MHz,
   with 4 ns of external delay on all ports. One load of the longest chain
-  takes 889 cycles, or 8.89 us.
+  takes 893 cycles, or 8.93 us.
 - In func mode ``scan_en`` is held at 0, and the scan ports have the
   tightest side budgets (625 ps in, 680 ps out).
 - The chains are stitched after global placement and stitched again by
