@@ -122,19 +122,22 @@ fail it on views written from the global-route database of route-3, and the
 lost label on views written from its final database before the ECO. On those
 views (``make handoff MSU_RUN_NAME=route-3-before-eco``) all 12 items pass,
 and the read-back gives setup +40.3 ps and hold +32.4 ps at SS and -3.6 ps at
-FF, as sign-off's slack check does on that database. Each read-back reports
-drivers without parasitics in the SPEF (240 on the release-1.3 views, not
-sorted again; 227 on the release-1.2 views). The
-check prints this count and does not judge it. On the release-1.2 views
-(``report_parasitic_annotation -report_unannotated`` in OpenSTA on the
-netlist and the slow SPEF) they are the outputs of the 135 dummy loads that
-the tree builder adds (``clkload*``), which connect to nothing, and 92
-read-data outputs of the
-register files, bits 23 to 45 of each of the four banks, whose nets have no
-load. The training sequencer (``rtl/msu_train_sequencer.sv``) reads only the
-load tag and the PC field of an in-flight entry, so the prediction fields
-that result assembly writes there are never read. Neither group has a wire
-to annotate.
+FF, as sign-off's slack check does on that database. The check prints the
+count of drivers without parasitics in the SPEF and does not judge it. On
+the release-1.3 views each read-back reports 240, and none of them has a
+wire (``report_parasitic_annotation -report_unannotated`` in OpenROAD on the
+database that the views were written from, with the slow SPEF handed over,
+which is byte for byte the fast one; each driver's net then looked up in
+that database):
+
+- 148 are the outputs of the dummy loads that the tree builder adds
+  (``clkload*``: 137 inverters, 10 ``CKINVDC`` clock inverters and one
+  ``BUFx12``), which connect to no net.
+- 92 are read-data outputs of the register files, bits 23 to 45 of each of
+  the four banks, whose nets have no load and no wire. The training
+  sequencer (``rtl/msu_train_sequencer.sv``) reads only the load tag and the
+  PC field of an in-flight entry, so the prediction fields that result
+  assembly writes there are never read.
 
 The views handed over now come from the release build, release-1.3: the
 database of ``make signoff`` from an empty build in a clean clone (ECO of
@@ -291,13 +294,17 @@ configuration bundle and the counter snapshot are held stable under a
 request and acknowledge handshake while the other side captures them.
 
 The insertion delay of ``core_clk`` from its pin to the port registers is
-311.5 ps on average at the slow corner, 226.7 ps at the typical and
-178.9 ps at the fast one. Every port register is clocked within 19.1 ps of
-that mean at the slow corner, and the farthest
-(``u_result.steer_uop[600]``) 19.1 ps before it (sign-off of
-release-1.2). The timing models carry
-it as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
-``core_clk`` pin, and the layout check (``checks/check_layout.py``, skew)
+312.9 ps on average at the slow corner, 228.4 ps at the typical and
+180.8 ps at the fast one. Every one of the 2,504 port registers is clocked
+within 20.7 ps of that mean at the slow corner, and the farthest
+(``u_dispatch.group[430]``) 20.7 ps before it; at the typical and fast
+corners the spread is 13.8 and 10.2 ps (sign-off's clock check of
+release-1.3, ``make signoff``, at both grades). The timing models carry
+the clock tree as the ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs of the ``core_clk`` pin: 253.5 and 311.1 ps (rise) in the slow model of
+release-1.3 and 151.7 and 187.6 ps in the fast one. The models are written
+without a driving cell on the clock port, which sign-off's figures above
+include. The layout check (``checks/check_layout.py``, skew)
 prints the mean, earliest and latest register arrival at the slow corner.
 
 The external delays below count from the mean clock arrival at the port
@@ -627,8 +634,8 @@ lists nothing. The items below remain as limits.
 - The sign-off DRC deck ran on 44 of the die's 216 windows, and the open
   channels of the abstract over the reserved tracks have not been tried by a
   router at the level of the core.
-- Each SPEF read-back reports 227 drivers without parasitics: 135 tree dummy
-  loads and 92 unread register-file outputs, none with a wire (see Views).
+- Each SPEF read-back reports drivers without parasitics; none has a wire
+  (tree dummy loads and unread register-file outputs, counted in Views).
   Bits 23 to 45 of each in-flight entry (predicted store tag and valid,
   store-set ID and valid, cluster, forward hint) are written and never read.
   The RTL is left as the plan laid it out.

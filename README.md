@@ -60,10 +60,10 @@ two faults of release 1.2 and has a new layout, built from an empty
   [signoff/pending](signoff/pending) lists nothing.
 - The hand-off views (`make handoff MSU_RUN_NAME=release-1.3`) come from
   this build; the integration notes ([doc/integration.rst](doc/integration.rst))
-  give its sign-off figures, drops, power and port slacks (`make
+  give its sign-off figures, drops, power, port slacks (`make
   port-slacks` on those views: +17.0 ps on `rob_head[4]` at 900 MHz, +9.3 ps
-  of input hold at FF) and scan chain lengths; their insertion delays and
-  port-register spread are still release-1.2's.
+  of input hold at FF), clock insertion delays and port-register spread,
+  scan chain lengths, and the sorted drivers without parasitics in its SPEF.
 - Known limits: setup at 900 MHz has 16.9 ps of margin; the clear timer's
   count-stop mutant survives sign-off's draw and is caught by the timer's
   unit bench (`make timer-mutant-case`); the route stage takes about 2 h 10
